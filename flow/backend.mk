@@ -7,8 +7,10 @@
 
 BACKEND_COMMON := flow/setup.tcl flow/stage_figures.tcl $(SDC_FILES)
 VIEW_CORNERS   := SS TT FF
-HANDOFF_FROM   ?= 6_final
+HANDOFF_FROM   ?= 7_eco
 VIEWS_DIR      := $(RUN_DIR)/views
+FINAL_DIR      := $(RUN_DIR)/final
+FINAL_FILES    := odb gds v spef def
 
 # ------------------------------------------------------------------
 # Stage inputs
@@ -19,8 +21,9 @@ $(eval $(call stage_inputs,$(RUN_DIR)/5_route.inputs,$(BACKEND_COMMON) flow/rout
 $(eval $(call stage_inputs,$(RUN_DIR)/6_final.inputs,$(BACKEND_COMMON) flow/finish.tcl $(RUN_DIR)/5_route.odb $(PLATFORM_STAMP),THREADS=$(THREADS)))
 $(eval $(call stage_inputs,$(RUN_DIR)/7_eco_route.inputs,$(BACKEND_COMMON) flow/eco.tcl $(RUN_DIR)/6_final.odb $(RUN_DIR)/6_final.spef,THREADS=$(THREADS)))
 $(eval $(call stage_inputs,$(RUN_DIR)/7_eco.inputs,$(BACKEND_COMMON) flow/finish.tcl $(RUN_DIR)/7_eco_route.odb $(PLATFORM_STAMP),THREADS=$(THREADS)))
-$(eval $(call stage_inputs,$(VIEWS_DIR)/abstract.inputs,flow/setup.tcl flow/views.tcl $(SDC_FILES) $(RUN_DIR)/$(HANDOFF_FROM).gds,HANDOFF_FROM=$(HANDOFF_FROM)))
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call stage_inputs,$(VIEWS_DIR)/model_$(corner).inputs,flow/setup.tcl flow/views.tcl $(SDC_FILES) $(RUN_DIR)/$(HANDOFF_FROM).gds,HANDOFF_FROM=$(HANDOFF_FROM))))
+$(eval $(call stage_inputs,$(FINAL_DIR)/handoff.inputs,$(RUN_DIR)/$(HANDOFF_FROM).gds,HANDOFF_FROM=$(HANDOFF_FROM)))
+$(eval $(call stage_inputs,$(VIEWS_DIR)/abstract.inputs,flow/setup.tcl flow/views.tcl $(SDC_FILES) $(FINAL_DIR)/tanaro_cls.gds,HANDOFF_FROM=$(HANDOFF_FROM)))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call stage_inputs,$(VIEWS_DIR)/model_$(corner).inputs,flow/setup.tcl flow/views.tcl $(SDC_FILES) $(FINAL_DIR)/tanaro_cls.gds,HANDOFF_FROM=$(HANDOFF_FROM))))
 
 # ------------------------------------------------------------------
 # Clock tree
@@ -75,6 +78,23 @@ $(RUN_DIR)/7_eco.gds: $(RUN_DIR)/7_eco.inputs
 $(RUN_DIR)/7_eco.odb $(RUN_DIR)/7_eco.spef: $(RUN_DIR)/7_eco.gds
 
 # ------------------------------------------------------------------
+# Hand-off database
+# ------------------------------------------------------------------
+
+# The sign-off configuration and the project's own checks read the
+# hand-off copy in final/, taken from the ECO's result by default, or
+# from the finished route with HANDOFF_FROM=6_final.
+.PHONY: handoff
+handoff: $(FINAL_DIR)/tanaro_cls.gds
+
+$(FINAL_DIR)/tanaro_cls.gds: $(FINAL_DIR)/handoff.inputs
+	for ext in $(FINAL_FILES); do cp $(RUN_DIR)/$(HANDOFF_FROM).$$ext $(FINAL_DIR)/tanaro_cls.$$ext.new; done
+	for ext in $(filter-out gds,$(FINAL_FILES)) gds; do mv $(FINAL_DIR)/tanaro_cls.$$ext.new $(FINAL_DIR)/tanaro_cls.$$ext; done
+	@echo "handoff: final/ holds $(HANDOFF_FROM)"
+
+$(foreach ext,$(filter-out gds,$(FINAL_FILES)),$(FINAL_DIR)/tanaro_cls.$(ext)): $(FINAL_DIR)/tanaro_cls.gds
+
+# ------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------
 
@@ -83,7 +103,7 @@ $(RUN_DIR)/7_eco.odb $(RUN_DIR)/7_eco.spef: $(RUN_DIR)/7_eco.gds
 views: $(VIEWS_DIR)/tanaro_cls.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/tanaro_cls_$(corner).lib)
 
 $(VIEWS_DIR)/tanaro_cls.lef: $(VIEWS_DIR)/abstract.inputs
-	HANDOFF_FROM=$(HANDOFF_FROM) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_abstract.log
+	$(OPENROAD) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_abstract.log
 
 $(VIEWS_DIR)/tanaro_cls_%.lib: $(VIEWS_DIR)/model_%.inputs
-	VIEW_CORNER=$* HANDOFF_FROM=$(HANDOFF_FROM) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_model_$*.log
+	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_model_$*.log

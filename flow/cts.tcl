@@ -40,6 +40,19 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [dict size $sram_clock_pins] SRAM clock pins taken off the tree"
 
+# The reset synchronizer cells are marked do-not-touch for repair, and
+# neither the tree builder nor the leaf split below can move their clock
+# pins while they are. The mark is lifted for the tree and put back
+# before repair.
+set synchronizer_cells {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        lappend synchronizer_cells $inst
+        $inst setDoNotTouch 0
+    }
+}
+puts "cts: [llength $synchronizer_cells] do-not-touch cells freed for the tree"
+
 # ------------------------------------------------------------------
 # Register trees
 # ------------------------------------------------------------------
@@ -144,6 +157,32 @@ foreach net [$block getNets] {
     incr split_leaves
 }
 puts "cts: $split_leaves wide leaves split"
+
+# ------------------------------------------------------------------
+# Synchronizer stages on one leaf
+# ------------------------------------------------------------------
+
+# The two stages of a reset synchronizer sit side by side with nothing
+# between them. On different leaves the skew can exceed the first
+# stage's clock-to-output, and hold repair cannot put a buffer between
+# cells that are marked do-not-touch. The first stage is therefore
+# clocked from the second stage's leaf.
+set joined_stages 0
+foreach domain {core ring} {
+    set first  [$block findInst u_${domain}_reset_sync.u_stage1]
+    set second [$block findInst u_${domain}_reset_sync.u_stage2]
+    if {$first eq "NULL" || $second eq "NULL"} {
+        error "cts: reset synchronizer of $domain not found"
+    }
+    set leaf [[$second findITerm CLK] getNet]
+    set pin  [$first findITerm CLK]
+    if {[$pin getNet] ne $leaf} {
+        $pin disconnect
+        $pin connect $leaf
+        incr joined_stages
+    }
+}
+puts "cts: $joined_stages synchronizer first stages moved to their second stage's leaf"
 
 # ------------------------------------------------------------------
 # SRAM clock pins on the register tree
@@ -436,6 +475,45 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "cts: $resized clock drivers sized up for clock-pin slew"
 
+# Registers hung on an upper tree net, far from its largest driver,
+# keep their slew. Such pins get a buffer of their own at their
+# centroid, which costs them one buffer delay of latency.
+set dbu [$block getDbUnitsPerMicron]
+set far_sinks {}
+foreach clock [all_clocks] {
+    foreach pin [clock_sinks $clock] {
+        if {[get_property $pin slew_max] > $sink_slew_limit} {
+            dict lappend far_sinks [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+    }
+}
+set sink_buffers 0
+dict for {net pins} $far_sinks {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [llength $pins]
+    set buffer_name "clkbuf_sink_$sink_buffers"
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L \
+        -load_pins [lmap pin $pins {get_full_name $pin}] \
+        -location [list [expr {$sum_x / double($count) / $dbu}] [expr {$sum_y / double($count) / $dbu}]] \
+        -buffer_name $buffer_name \
+        -net_name ${buffer_name}_net
+    # The tool may add a suffix to the names, so the new net is found
+    # from a load pin.
+    [$iterm getNet] setSigType CLOCK
+    incr sink_buffers
+}
+if {$sink_buffers} {
+    estimate_parasitics -placement
+}
+puts "cts: $sink_buffers buffers for clock pins still over the slew target"
+
 report_clock_skew > $report_dir/cts_skew_pre_repair.rpt
 report_sram_skew $report_dir/cts_sram_skew.rpt
 report_cts -out_file $report_dir/cts_tree.rpt
@@ -443,6 +521,10 @@ report_cts -out_file $report_dir/cts_tree.rpt
 # ------------------------------------------------------------------
 # Setup and hold repair at both corners
 # ------------------------------------------------------------------
+
+foreach inst $synchronizer_cells {
+    $inst setDoNotTouch 1
+}
 
 # Repeaters on long wires can land over a macro, and the legalizer
 # needs the reach to leave it.
@@ -461,7 +543,10 @@ set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 # The HB delay cells are barred by the platform's *xp* pattern. They
 # are freed for hold repair, since each gives more delay than a buffer.
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R *_ASAP7_75t_R}]
+hide_synchronizer_hold
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+repair_shift_hold 10 10
+show_synchronizer_hold $report_dir/cts_synchronizer_hold.rpt
 set_dont_use $dont_use_cells
 
 detailed_placement -max_displacement $legalize_reach

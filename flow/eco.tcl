@@ -42,13 +42,16 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-repair_design
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R *_ASAP7_75t_R}]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+hide_synchronizer_hold
+repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+repair_shift_hold 8 5
+show_synchronizer_hold $report_dir/eco_synchronizer_hold.rpt
 set_dont_use $dont_use_cells
 
 # ------------------------------------------------------------------
@@ -81,6 +84,7 @@ check_placement -verbose
 # Every net on a new, resized or moved cell loses its wires, so the
 # router connects it afresh.
 set touched {}
+set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[[$inst getMaster] isBlock]} {
@@ -92,10 +96,59 @@ foreach inst [$block getInsts] {
             continue
         }
     }
+    lappend changed $name
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
             dict set touched [$net getName] $net
+        }
+    }
+}
+
+# A new or moved cell can cover the access points of its neighbours'
+# pins, and the router then stops with DRT-1231 on a net the ECO did
+# not touch. The nets of every cell within reach of a changed one are
+# therefore rerouted too. Cells are found through buckets of 5 um.
+set dbu [$block getDbUnitsPerMicron]
+set bucket [expr {5 * $dbu}]
+set reach  [expr {1 * $dbu}]
+set buckets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    for {set bx [expr {[$box xMin] / $bucket}]} {$bx <= [$box xMax] / $bucket} {incr bx} {
+        for {set by [expr {[$box yMin] / $bucket}]} {$by <= [$box yMax] / $bucket} {incr by} {
+            dict lappend buckets "$bx,$by" $inst
+        }
+    }
+}
+set neighbours 0
+foreach name $changed {
+    set box [[$block findInst $name] getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+        for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+            if {![dict exists $buckets "$bx,$by"]} {
+                continue
+            }
+            foreach other [dict get $buckets "$bx,$by"] {
+                set other_box [$other getBBox]
+                if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
+                    continue
+                }
+                foreach iterm [$other getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+                        dict set touched [$net getName] $net
+                        incr neighbours
+                    }
+                }
+            }
         }
     }
 }
@@ -107,7 +160,7 @@ foreach net [dict values $touched] {
 }
 report_vt_mix $report_dir/eco_vt_mix.rpt
 set handle [open $eco_report a]
-puts $handle "cells: [expr {[llength [$block getInsts]] - [dict size $before]}] added, [dict size $touched] nets rerouted"
+puts $handle "cells: [expr {[llength [$block getInsts]] - [dict size $before]}] added, [llength $changed] changed, [dict size $touched] nets rerouted ($neighbours beside changed cells)"
 close $handle
 
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
@@ -132,10 +185,36 @@ set route_args [list \
     -droute_end_iter 64 \
     -verbose 1]
 
-# The router can stop with DRT-1231 (a pin without access point) on
-# nets that the ECO did not touch. Then every signal wire is removed
-# and the design is routed again on the kept guides.
-if {[catch {detailed_route {*}$route_args} message]} {
+# Should the router still stop with DRT-1231 (a pin without access
+# point), the nets on that pin's cell lose their wires and the route
+# runs again, up to three times. After that every signal wire is
+# removed and the design is routed again on the kept guides.
+proc destroy_cell_wires {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+set routed 0
+for {set attempt 0} {$attempt < 3 && !$routed} {incr attempt} {
+    set route_log ""
+    if {![catch {tee -variable route_log {detailed_route {*}$route_args}} message]} {
+        set routed 1
+        break
+    }
+    set pin_name ""
+    regexp {Pin (\S+) does not have access point} $route_log -> pin_name
+    set pin_name [string map {"\\" ""} $pin_name]
+    set inst [$block findInst [regsub {/[^/]+$} $pin_name ""]]
+    if {$inst eq "NULL"} {
+        break
+    }
+    puts "eco: detailed route stopped at $pin_name, its cell's nets are routed again"
+    destroy_cell_wires $inst
+}
+if {!$routed} {
     puts "eco: detailed route stopped ($message), routing every signal net again"
     foreach net [$block getNets] {
         if {[$net isSpecial]} {

@@ -13,13 +13,33 @@ set_routing_layers -signal M2-M7 -clock M4-M6
 # Design repair
 # ------------------------------------------------------------------
 
-# scan_en reaches every flop and clock gate. repair_design leaves a net
-# under case analysis alone, so the case analysis is lifted while it
-# builds the tree for scan_en and put back afterwards.
+# Every port that switches gets a buffer of its own next to its pin,
+# so that the chip sees one known load and drive. buffer_ports leaves
+# inputs under case analysis alone, and scan_en and scan_in carry a
+# case in the functional mode, so the case analysis is lifted while
+# the ports are buffered and put back afterwards. scan_en reaches every
+# flop and clock gate, and repair_design likewise needs its case lifted
+# to build the tree for it. The clock ports are left to the tree.
+# The reset inputs end on the first stage of a synchronizer, whose cells
+# are marked do-not-touch, and buffer_ports will not reconnect the pin of
+# such a cell. The mark is lifted for that step alone; the cells stay.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_in*]
+set kept_cells {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        lappend kept_cells $inst
+        $inst setDoNotTouch 0
+    }
+}
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+foreach inst $kept_cells {
+    $inst setDoNotTouch 1
+}
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_in*]
 
 # The buffers that repair added are joined to the supply nets here.
 global_connect

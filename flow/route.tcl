@@ -54,7 +54,7 @@ report_tns >> $report_dir/grt_slack_pre_repair.rpt
 # nearest free row for a rule SRAM. The legalizer is given reach enough
 # to leave the macro.
 set legalize_reach {500 200}
-repair_design
+repair_design -slew_margin 15
 global_route -start_incremental
 detailed_placement -max_displacement $legalize_reach
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/grt_congestion_repair_design.rpt
@@ -66,7 +66,10 @@ unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R *_ASAP7_75t_R}]
-repair_timing -hold -hold_margin 8 -max_buffer_percent 30
+hide_synchronizer_hold
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+repair_shift_hold 15 10
+show_synchronizer_hold $report_dir/grt_synchronizer_hold.rpt
 set_dont_use $dont_use_cells
 
 global_route -start_incremental

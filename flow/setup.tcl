@@ -86,6 +86,42 @@ proc load_stage {database} {
     set_dont_use $::dont_use_cells
 }
 
+# A session can switch between the modes. A later read_sdc replaces
+# clocks, delays and cases that it sets again, but the functional
+# mode's case on scan_in has no counterpart in the shift mode, so it is
+# lifted here.
 proc read_constraints {mode} {
     read_sdc $::env(SDC_DIR)/tanaro_cls_$mode.sdc
+    if {$mode eq "shift"} {
+        unset_case_analysis [get_ports scan_in*]
+    }
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+}
+
+# Hold repair in the shift mode, after the functional repair. The scan
+# paths (scan_in to the first flop of a chain, QN to SI along it) carry
+# data only with scan_en high, so the functional mode does not time
+# them. The session is left in the functional mode.
+# The two stages of a reset synchronizer are marked do-not-touch, so
+# hold repair cannot add delay between them and stops when it tries.
+# Their hold check is taken out of the repair's view with a flow-only
+# exception and put back after it, so that reports and sign-off judge
+# it as it stands; cts.tcl clocks both stages from one leaf.
+set synchronizer_d_pins {u_core_reset_sync.u_stage2/D u_ring_reset_sync.u_stage2/D}
+
+proc hide_synchronizer_hold {} {
+    set_false_path -hold -to [get_pins $::synchronizer_d_pins]
+}
+
+proc show_synchronizer_hold {report} {
+    unset_path_exceptions -hold -to [get_pins $::synchronizer_d_pins]
+    report_checks -path_delay min -to [get_pins $::synchronizer_d_pins] -group_path_count 2 -format end >> $report
+}
+
+proc repair_shift_hold {margin percent} {
+    read_constraints shift
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $percent
+    read_constraints func
 }

@@ -12,7 +12,8 @@ if {[info exists ::env(VIEW_CORNER)]} {
 }
 source [file join [file dirname [info script]] setup.tcl]
 
-set stage [expr {[info exists ::env(HANDOFF_FROM)] ? $::env(HANDOFF_FROM) : "6_final"}]
+# The views come from the hand-off copy in final/ (make handoff).
+set stage final/tanaro_cls
 set views_dir $run_dir/views
 file mkdir $views_dir
 

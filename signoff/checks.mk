@@ -12,11 +12,11 @@ CHECKS_MK          := $(lastword $(MAKEFILE_LIST))
 # ------------------------------------------------------------------
 
 RUN_DIR            ?= build/tanaro_cls
-FINAL_ODB          ?= $(RUN_DIR)/6_final.odb
-FINAL_GDS          ?= $(RUN_DIR)/6_final.gds
+FINAL_ODB          ?= $(RUN_DIR)/final/tanaro_cls.odb
+FINAL_GDS          ?= $(RUN_DIR)/final/tanaro_cls.gds
 GDS_TOP            ?= tanaro_cls
-FINAL_SPEF         ?= $(RUN_DIR)/6_final.spef
-FINAL_NETLIST      ?= $(RUN_DIR)/6_final.v
+FINAL_SPEF         ?= $(RUN_DIR)/final/tanaro_cls.spef
+FINAL_NETLIST      ?= $(RUN_DIR)/final/tanaro_cls.v
 PLACED_ODB         ?= $(RUN_DIR)/3_place.odb
 SCAN_CHAINS        ?= $(RUN_DIR)/scan_chains.txt
 FUNC_SDC           ?= constraints/tanaro_cls_func.sdc

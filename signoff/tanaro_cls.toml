@@ -7,8 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/tanaro_cls/1_synth.v"
-odb   = "build/tanaro_cls/6_final.odb"
-gds   = "build/tanaro_cls/6_final.gds"
+odb   = "build/tanaro_cls/final/tanaro_cls.odb"
+gds   = "build/tanaro_cls/final/tanaro_cls.gds"
 
 # ------------------------------------------------------------------
 # Seven-metal stack, derived from the kit at build time
