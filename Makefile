@@ -15,7 +15,10 @@ DESIGN_JSON        ?= design.json
 ENGINES_PER_SUBSET ?= 4
 CORE_PERIOD_PS     := 1111
 THREADS            ?= 8
-DIE_SIZE           ?=
+# The outline, width and height in um, fixed at RTL freeze. It is the
+# one that flow/floorplan.tcl derived from the frozen netlist at 50%
+# starting utilization and 1.2:1; set DIE_SIZE= (empty) to derive it again.
+DIE_SIZE           ?= 290.304 240.030
 
 FLOW_HOME          ?= /opt/orfs/flow
 PYTHON_EXE         ?= /opt/eda/bin/python3
