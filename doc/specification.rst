@@ -138,6 +138,11 @@ core                            285.984 x 235.710 um
 starting utilization            49.3% (50.0% with taps)
 ==============================  =======================
 
+The outline is fixed at RTL freeze (section 12). From then on the
+floorplan takes the die from the Makefile's ``DIE_SIZE`` (290.304 x
+240.030 um, 69,682 um2) instead of deriving it, so that later netlists
+keep it.
+
 6.2 Bands
 ---------
 
@@ -249,3 +254,24 @@ through every chain, a four-state run with no unknown control output
 after reset, utilization and the outline, clock insertion delay, skew
 and clock-pin slew at every corner, the Vt mix and the IR record with
 both feed models.
+
+12. RTL freeze
+==============
+
+The RTL is frozen from commit 812c321 on, with ``ENGINES_PER_SUBSET`` = 4.
+The first full pass to GDS on the frozen RTL called for no RTL change:
+its misses were in the clock tree, hold repair and port buffering, which
+the flow scripts address. The frozen outline is:
+
+==============================  =======================
+Item                            Value
+==============================  =======================
+die width                       290.304 um
+die height                      240.030 um
+die area                        69,682 um2
+aspect ratio                    1.209:1
+starting utilization            49.3% (50.0% with taps)
+==============================  =======================
+
+A later RTL change needs a reason from a report, a review or a failing
+test, and is listed with that reason in the run records.

@@ -46,7 +46,21 @@ OWN_CHECKS         := check-layers track-use vt-mix utilization clock-report ir-
 
 export FLOW_HOME
 
-.PHONY: own-checks $(OWN_CHECKS) $(CLOCK_TARGETS) $(addsuffix -bad,$(OWN_CHECKS))
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(CLOCK_TARGETS) $(addsuffix -bad,$(OWN_CHECKS))
+
+# Each check on its bad input, which must make it fail. The summary
+# names each; a bad input that passes is a FAIL of this target.
+own-checks-bad:
+	@mkdir -p $(REPORTS_DIR)
+	@status=0; summary=""; \
+	for check in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory -f $(CHECKS_MK) $$check-bad > $(REPORTS_DIR)/$$check-bad.log 2>&1; then \
+	        result="FAIL (bad input passed)"; status=1; \
+	    else result="failed as it must: $$(grep -h -i -E 'fail|error|miss' $(REPORTS_DIR)/$$check-bad.log | grep -v '^make' | tail -1 | cut -c1-100)"; fi; \
+	    summary="$$summary$$(printf '%-14s %s' $$check "$$result")\n"; \
+	done; \
+	printf "\nown-checks-bad:\n$$summary"; \
+	exit $$status
 
 # Every check runs, even after one fails, and the summary names each.
 own-checks:
