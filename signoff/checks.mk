@@ -57,9 +57,9 @@ own-checks-bad:
 	    if $(MAKE) --no-print-directory -f $(CHECKS_MK) $$check-bad > $(REPORTS_DIR)/$$check-bad.log 2>&1; then \
 	        result="FAIL (bad input passed)"; status=1; \
 	    else result="failed as it must: $$(grep -h -i -E 'fail|error|miss' $(REPORTS_DIR)/$$check-bad.log | grep -v '^make' | tail -1 | cut -c1-100)"; fi; \
-	    summary="$$summary$$(printf '%-14s %s' $$check "$$result")\n"; \
+	    summary="$$summary$$(printf '%-14s %s' $$check "$$result")|"; \
 	done; \
-	printf "\nown-checks-bad:\n$$summary"; \
+	printf '\nown-checks-bad:\n'; printf '%s' "$$summary" | tr '|' '\n'; \
 	exit $$status
 
 # Every check runs, even after one fails, and the summary names each.

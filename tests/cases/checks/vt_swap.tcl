@@ -13,8 +13,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {![regsub {_(L|R)$} $name _SL twin_name]} {
         continue
     }
+    # Cells marked do-not-touch (the reset synchronizers) keep their
+    # master, since the database refuses to change it.
     set twin [$db findMaster $twin_name]
-    if {$twin ne "NULL" && [$inst swapMaster $twin]} {
+    if {$twin ne "NULL" && ![$inst isDoNotTouch] && [$inst swapMaster $twin]} {
         incr swapped
     }
 }
