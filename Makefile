@@ -81,10 +81,13 @@ $(PLATFORM_STAMP): $(PLATFORM7_DIR)/platform.inputs
 .PHONY: synth
 synth: $(RUN_DIR)/1_synth.v
 
+# Yosys's ABC pass hangs with a long TMPDIR (45 characters or more)
+# where TERM is unset, as in CI, so its scratch folder is a short one.
 $(RUN_DIR)/1_synth.v: $(RUN_DIR)/1_synth.inputs
-	@mkdir -p $(LOG_DIR) $(RUN_DIR)/tmp
-	rm -rf $(RUN_DIR)/tmp/*
-	TMPDIR=$(abspath $(RUN_DIR)/tmp) $(YOSYS) flow/synth.tcl 2>&1 | tee $(LOG_DIR)/1_synth.log > /dev/null
+	@mkdir -p $(LOG_DIR)
+	scratch=$$(mktemp -d /tmp/tcls_synth.XXXXXX); \
+	TMPDIR=$$scratch $(YOSYS) flow/synth.tcl 2>&1 | tee $(LOG_DIR)/1_synth.log > /dev/null; \
+	rm -rf $$scratch
 	@cat $(RUN_DIR)/reports/synth_cells.rpt
 
 # ------------------------------------------------------------------
