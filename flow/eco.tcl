@@ -223,12 +223,58 @@ set handle [open $eco_report a]
 puts $handle "port registers: [dict size $port_registers], $moved_registers late ones on $port_buffers buffers fed from higher in their tree"
 close $handle
 
-# scan_en reaches every flop and clock gate, and repair_design leaves a
-# net under case analysis alone, so its case is lifted while the design
-# is repaired.
+# ------------------------------------------------------------------
+# Far loads over the slew limit
+# ------------------------------------------------------------------
+
+# repair_design leaves a net under case analysis alone, and scan_en
+# carries a case in both modes. Lifting it rebuilt the whole scan_en
+# tree, and the router then found SE pins without access point
+# (DRT-1231) among its thousands of loads. Loads over the slew target
+# on such a net get a buffer of their own at their centroid instead,
+# fed from their net, so that only that net is routed again.
+set load_slew_limit 290
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10
+set far_loads {}
+set tree_nets [list [get_nets -of_objects [get_ports scan_en]]]
+while {[llength $tree_nets]} {
+    set net [lindex $tree_nets 0]
+    set tree_nets [lrange $tree_nets 1 end]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        if {[get_property $pin slew_max] > $load_slew_limit} {
+            dict lappend far_loads [get_full_name $net] $pin
+        }
+        set cell [get_cells -of_objects $pin]
+        if {[string match BUF* [get_property $cell ref_name]]} {
+            lappend tree_nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        }
+    }
+}
 set_case_analysis 0 [get_ports scan_en]
+set load_buffers 0
+dict for {net pins} $far_loads {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [llength $pins]
+    set buffer_name "eco_loadbuf_$load_buffers"
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L \
+        -load_pins [lmap pin $pins {get_full_name $pin}] \
+        -location [list [expr {$sum_x / double($count) / $dbu}] [expr {$sum_y / double($count) / $dbu}]] \
+        -buffer_name $buffer_name \
+        -net_name ${buffer_name}_net
+    incr load_buffers
+}
+set handle [open $eco_report a]
+puts $handle "scan_en loads over $load_slew_limit ps: [llength [concat {*}[dict values $far_loads]]], $load_buffers buffers added"
+close $handle
+
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
@@ -373,7 +419,7 @@ set route_args [list \
 
 # Should the router still stop with DRT-1231 (a pin without access
 # point), the nets on that pin's cell lose their wires and the route
-# runs again, up to three times. After that every signal wire is
+# runs again, up to five times. After that every signal wire is
 # removed and the design is routed again on the kept guides.
 proc destroy_cell_wires {inst} {
     foreach iterm [$inst getITerms] {
@@ -384,7 +430,7 @@ proc destroy_cell_wires {inst} {
     }
 }
 set routed 0
-for {set attempt 0} {$attempt < 3 && !$routed} {incr attempt} {
+for {set attempt 0} {$attempt < 5 && !$routed} {incr attempt} {
     set route_log ""
     if {![catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
         set routed 1
