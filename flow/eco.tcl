@@ -236,7 +236,7 @@ close $handle
 set load_slew_limit 290
 unset_case_analysis [get_ports scan_en]
 set far_loads {}
-set tree_nets [list [get_nets -of_objects [get_ports scan_en]]]
+set tree_nets [list [get_nets scan_en]]
 while {[llength $tree_nets]} {
     set net [lindex $tree_nets 0]
     set tree_nets [lrange $tree_nets 1 end]
