@@ -259,9 +259,11 @@ both feed models.
 ==============
 
 The RTL is frozen from commit 812c321 on, with ``ENGINES_PER_SUBSET`` = 4.
-The first full pass to GDS on the frozen RTL called for no RTL change:
-its misses were in the clock tree, hold repair and port buffering, which
-the flow scripts address. The frozen outline is:
+The first full pass to GDS on the frozen RTL (pass-1 in the run
+records) called for no RTL change: its misses are in the clock tree,
+the buffering of ``scan_en``, shift-mode hold at one scan input and the
+ECO's routing, all of which the flow scripts address. The frozen
+outline is:
 
 ==============================  =======================
 Item                            Value

@@ -7,7 +7,10 @@
 
 BACKEND_COMMON := flow/setup.tcl flow/stage_figures.tcl $(SDC_FILES)
 VIEW_CORNERS   := SS TT FF
-HANDOFF_FROM   ?= 7_eco
+# The hand-off takes the finished route until the ECO stage routes
+# clean on this design (runs/first_pass.rst); HANDOFF_FROM=7_eco hands
+# off the ECO result instead.
+HANDOFF_FROM   ?= 6_final
 VIEWS_DIR      := $(RUN_DIR)/views
 FINAL_DIR      := $(RUN_DIR)/final
 FINAL_FILES    := odb gds v spef def
@@ -82,8 +85,7 @@ $(RUN_DIR)/7_eco.odb $(RUN_DIR)/7_eco.spef: $(RUN_DIR)/7_eco.gds
 # ------------------------------------------------------------------
 
 # The sign-off configuration and the project's own checks read the
-# hand-off copy in final/, taken from the ECO's result by default, or
-# from the finished route with HANDOFF_FROM=6_final.
+# hand-off copy in final/, taken from the stage that HANDOFF_FROM names.
 .PHONY: handoff
 handoff: $(FINAL_DIR)/tanaro_cls.gds
 

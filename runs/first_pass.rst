@@ -8,12 +8,15 @@ First full pass to GDS on the present grid (pass-1)
 
 Run pass-1 is one ``make signoff`` in a fresh clone of commit 812c321
 with an empty ``build/``, eight threads. It was stopped after the finish
-stage, pulled to commit 2ca7e7f, whose scripts change only the ECO
-stage, and run again: every earlier stage found its inputs unchanged and
-was kept, so the ECO, hand-off, views and sign-off ran at 2ca7e7f. The
-same stages had run earlier in the working tree (runs cts-2 to drt-2,
-commit 0b936a2, the same scripts) and gave byte-identical databases
-through the routed stage.
+stage, pulled to the ECO scripts of later commits and continued; every
+stage before the ECO found its inputs unchanged and was kept. The ECO
+did not route clean (section 5), so the hand-off, views, sign-off and
+own checks ran with ``make signoff HANDOFF_FROM=6_final`` at commit
+078e41c, whose scripts for those stages are those of 812c321 but for
+the synthesis scratch folder and the own checks' bad cases. The same
+stages had run earlier in the working tree (commit 0b936a2, the same
+scripts) and gave byte-identical synthesis, floorplan, grid and routed
+databases.
 
 1. Stages
 =========
@@ -88,8 +91,9 @@ clocks       FAIL, 11 of 16               clock-pin slew 118.0 ps at TT on 3 pin
                                           registers up to 68.4 ps after the mean at SS
                                           (limit 55.6), 10 of 220
 electrical   FAIL, 7 of 13                0.40 ns slew on clock-gate SE pins (``scan_en``)
-parasitics, corners, sdc, constrained, exceptions: PASS
 ===========  ===========================  ==============================================
+
+parasitics, corners, sdc, constrained and exceptions passed.
 
 The late port registers are the dispatch control registers and the core
 reset synchronizer, on leaves whose parent net also feeds SRAM clock
@@ -118,3 +122,113 @@ stage stops on any violation), and pass-1
 signs off the finished route: ``make signoff HANDOFF_FROM=6_final``
 in the same clone at commit 078e41c, whose changes since 2ca7e7f touch
 no stage before the hand-off.
+
+A second attempt (eco-2, commit 51a1d55) left the ``scan_en`` tree as
+it was and gave its 72 loads over 290 ps five buffers of their own. It
+stopped with DRT-1231 on the same two SE pins as eco-1, in the same
+order, and was stopped by hand. Both attempts reroute every net of each
+cell within 1 um of a changed one, and such a cell's SE pin sits on a
+``scan_en`` net of up to 38 loads, which is then routed again whole;
+the likely fix, not yet tried, is to leave nets of the ``scan_en`` tree
+out of that neighbour set.
+
+6. Sign-off (signoff-1)
+=======================
+
+``signoff run signoff/tanaro_cls.toml --record`` on the finished route,
+both modes at SS, TT and FF. Every check below was run in full. The
+results are given apart from one item that each check marked PASS or
+N/A also failed, a stale pending row (see below).
+
+===========  ===========================  ==============================================
+Check        Result                       Figure or first miss
+===========  ===========================  ==============================================
+lock         PASS
+design       PASS, 14 of 14
+bench        PASS, 16 of 16               1000 keys per 1000 cycles, latency 22
+coverage     PASS, 3 of 3                 100% lines, 100% branches
+mutants      PASS, 2 of 2                 100% of 30, 95% of 20 control mutants
+gatesim      PASS                         both netlists
+size         PASS, 2 of 2                 33,882 cells synthesized
+equiv        PASS                         10,030 registers, 60 outputs, 4,080 macro
+                                          inputs proved
+rtl          PASS
+structure    PASS
+crossings    PASS                         reset, request, acknowledge, 267 qualified
+placement    PASS                         45,890 cells without taps and fill
+macros       PASS
+grid         PASS
+routing      PASS                         0 violations, 643,525 um of wire
+antenna      N/A                          the kit has no antenna rules
+power        PASS                         127.7 mW at TT, 115.2 mW in the SRAMs
+ir           PASS                         2.29% VDD, 2.35% VSS with the strap-end feed
+drc          PASS                         0 violations, 258 rules
+lvs          PASS                         0 shorts, 0 of 49,917 nets open
+corners      PASS
+parasitics   PASS
+sdc          PASS
+constrained  PASS
+exceptions   PASS
+goals        PASS, 2 of 2
+record       PASS                         15 figures written to ``runs/signoff.csv``,
+                                          none compared (first record)
+slack        OPEN, 33 of 36               setup +45.9 ps (func SS); hold +1.0 ps (func
+                                          FF); hold -23.8 ps in shift at SS
+                                          (``scan_in[11]`` to its first flop)
+clocks       OPEN, 11 of 16               clock-pin slew 118.0 ps at TT on 3 pins;
+                                          port registers 68.4 ps after the mean (SS)
+electrical   OPEN, 7 of 13                0.401 ns on 5 far ``scan_en`` loads at SS
+===========  ===========================  ==============================================
+
+The verdict of that run was SIGNOFF FAIL, because the pending list still
+held the rows of the earlier trials and the command fails a row under
+which nothing fails (each passing check above had only that item
+failing). The list now holds the three open checks and the own checks
+that missed. frozen, rebuilt, levels and faults had nothing to judge.
+
+7. Own checks
+=============
+
+``make own-checks`` on the same database and GDS:
+
+=============  ======  ===============================================================
+Check          Result  Figure
+=============  ======  ===============================================================
+check-layers   pass    0 shapes on V7 to V9, M8, M9; 0 on reserved M7 tracks
+track-use      pass    power 62.0% / 15.3% / 57.4% of M5 / M6 / M7, signal 4.3% /
+                       9.3% / 0.6%, reserved 33.3% of M7 free
+vt-mix         pass    SLVT 0%, LVT 82.1%, RVT 17.9% of 45,890 cells
+utilization    pass    50.17% at placement, die 1.2094:1
+clock-report   FAIL    slew at clock-tree pins up to 193.1 ps (SS), 189.0 ps (TT),
+                       189.5 ps (FF) on trunk buffer inputs, limit 60 ps at every
+                       corner; insertion 370.9 to 505.3 ps, skew 134.4 ps (func SS)
+ir-record      FAIL    12.25% VDD, 12.34% VSS with the strap-end feed at 66.5 mW,
+                       0.78% and 2.28% with bumps
+xcheck         pass    no control output unknown after reset, four engines
+scan-shift     pass    16 chains shift 64 bits each with no mismatch
+=============  ======  ===============================================================
+
+The own IR record disagrees with the sign-off's figure on the same
+database (12.3% at 66.5 mW against 2.35% at 127.7 mW, with the same 372
+strap-end points per rail). Its cause has not been found; until it is,
+the own record is not trusted and the sign-off's figure stands.
+
+``make -f signoff/checks.mk own-checks-bad`` ran every own check on its
+bad input, and each failed: check-layers (shapes above M7 and on
+reserved tracks), track-use (power on reserved tracks), vt-mix (SLVT
+99.99%), utilization (aspect 1.0), clock-report (5 ps limit), ir-record
+(SRAM power times 20), xcheck (a control output left unknown) and
+scan-shift (a broken chain). clock-report and ir-record fail on the
+good database too, so for them this shows only that the bad case fails.
+
+8. Weaknesses found in this pass
+================================
+
+- 5,761 of the 6,828 hold cells of the tree stage sit on scan paths
+  between flops on different leaves; restitching each chain by leaf
+  after the tree would remove most of them.
+- The trunk nets reach 189 ps of slew at TT at leaf-buffer inputs; the
+  sign-off judges only register clock pins, where 3 pins miss.
+- Port registers on leaves whose parent also feeds SRAM branches are
+  clocked up to 68 ps late.
+- The ECO stage has not yet routed clean on this design (section 5).

@@ -27,6 +27,13 @@ cts-1      68403e6   clock tree    +26.9       0        +9.8     -         -    
 grt-1      68403e6   global route  +15.3       0        +8.0     459       -           -      ``backend_first.rst``
 drt-1      68403e6   detail route  +29.9       0        -10.9    -         44,006 (1)  0      ``backend_first.rst``
 trial-2    70a3940   sign-off      +42.7       0        -77.5    -         44,006 (1)  0      ``trial_routed.rst``
+place-2    812c321   placement     +138.7      0        -        -         45,860      -      ``first_pass.rst``
+cts-2      812c321   clock tree    +47.9       0        +7.4     -         -           -      ``first_pass.rst``
+grt-3      812c321   global route  +24.3       0        +7.1     1,874     -           -      ``first_pass.rst``
+drt-2      812c321   detail route  +37.8       0        +1.0     -         45,890 (2)  0      ``first_pass.rst``
+eco-1      2ca7e7f   ECO           -           -        -        -         -           10116  ``first_pass.rst``
+eco-2      51a1d55   ECO           -           -        -        -         -           -      ``first_pass.rst``
+pass-1     078e41c   sign-off      +45.9       0        -23.8    -         45,890 (2)  0      ``first_pass.rst``
 =========  ========  ============  ==========  =======  =======  ========  ==========  =====  ==========================
 
 Cells are standard-cell instances (taps included, the 24 macros not).
@@ -35,3 +42,12 @@ Runs cts-1 to drt-1 ran the front end of commit 68403e6 with back-end
 scripts that were committed only later, in the state recorded with them.
 
 (1) Without the 10,043 taps and the fill and decap cells.
+
+(2) Without the 9,978 taps and the fill and decap cells; 55,868 with taps.
+
+Runs place-2 to drt-2 are the stages of pass-1 in a clean clone of
+812c321; eco-1 and eco-2 ran the ECO scripts of the commits named on
+drt-2's database, and neither routed clean (eco-2 was stopped after two
+DRT-1231 stops). pass-1's sign-off ran on drt-2's database at 078e41c.
+The hold figure of pass-1 is the sign-off's worst over both modes (in
+shift at SS); its functional hold is +1.0 ps at FF.

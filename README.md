@@ -9,47 +9,48 @@ key order. Tables are loaded through a 16-bit register ring that passes
 through all 32 instances on the switch. The block is one flat level,
 `tanaro_cls`, on ASAP7 with a seven-metal stack (M8, M9 and their vias
 removed) at 900 MHz, with four walk engines per subset, 24 SRAM macros
-and 45,801 placed standard cells.
+and 45,890 placed standard cells (55,868 with taps).
 
-![Placed layout of tanaro_cls (run place-1 with the grid of ir-2, commit 51ae443)](doc/images/placed.png)
+![Placed layout of tanaro_cls, units in colour, SRAMs dark grey (run pass-1, commit 812c321)](doc/images/placed.png)
 
-**Status: not signed off.** The RTL, the testbench and the flow through
-placement are complete. The functional checks of the sign-off command
-pass (lock, design, bench, coverage, mutants), and so do size, equiv,
-rtl, gatesim, structure, crossings, macros, grid and placement when run
-on the placed database through a scratch configuration (`runs/`). The
-first full pass to GDS is open: a routed trial on the first grid
-exists and is recorded, but no final database of the present grid and
-no whole sign-off run exist yet. RTL freeze has not been declared. Every open item is
-listed in `signoff/pending`.
+**Status: not signed off.** RTL freeze is declared (commit 812c321,
+outline fixed at 290.304 x 240.030 um). The first full pass, pass-1, ran
+`make signoff` from a clean checkout to GDS and the whole sign-off in
+both modes at SS, TT and FF (`runs/first_pass.rst`). Its ECO stage did
+not route clean, so pass-1 signs off the finished route. Every check of
+the sign-off command passes on it except slack (one shift-mode hold
+miss), clocks (clock-pin slew at TT on three pins, port-register skew)
+and electrical (slew on the far `scan_en` loads); these stand in
+`signoff/pending` with their figures, with the project's own checks.
 
 ## Targets and results
 
 Each figure names the run that made it and the commit it ran on. The run
-table and records are in `runs/`.
+table and records are in `runs/`. Sign-off figures are from pass-1: the
+stages to the finished route at commit 812c321, the hand-off, views and
+sign-off at commit 078e41c, whose scripts for those stages are the same.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1111 ps, 5% OCV, 30 ps uncertainty | +138.7 ps at placement; +42.7 ps on the first routed trial | place-1, 51ae443; trial-2, 70a3940 | open |
-| Hold at FF and in shift | met, 8 ps uncertainty | -10.9 ps (func FF), -77.5 ps (shift SS) on the first routed trial | trial-2, 70a3940 | open |
-| Clock-pin slew at TT | at most 60 ps | 88.3 ps on 20 pins, first routed trial | trial-2, 70a3940 | open |
+| Core clock, setup at SS | 1111 ps, 5% OCV, 30 ps uncertainty | +45.9 ps (func SS) | pass-1, 812c321 | met |
+| Hold at FF and in shift | met, 8 ps uncertainty | +1.0 ps (func FF); -23.8 ps in shift at SS on one path, `scan_in[11]` to its first flop | pass-1, 812c321 | open |
+| Clock-pin slew at TT | at most 60 ps | 118.0 ps on 3 compare-register pins of one leaf | pass-1, 812c321 | open |
+| Port-register skew | within 5% of the period of the mean arrival | 68.4 ps after the mean at SS (limit 55.6 ps), 10 of 220 port registers | pass-1, 812c321 | open |
 | Throughput | 750 keys per 1000 cycles (locked goal) | 1000 keys per 1000 cycles | bench workload, ca1d470 | met |
 | Latency | at most 24 cycles | 22 cycles | bench workload, ca1d470 | met |
-| Bench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 | 12 of 12 runs; coverage passed; 30 of 30 and 19 of 20 caught | signoff function run, ca1d470 | met |
-| Outline | 1.2:1 at 50% starting utilization | 290.304 x 240.030 um (1.209:1), 49.3% (50.0% with taps) | place-1, 51ae443 | met, not frozen |
-| Pin edges | keys west, results east, ring north | as specified, checked by `flow/check_floorplan.tcl` | place-1, 51ae443 | met |
-| Layers (deliverable 1) | M2 to M7, no shape above M7 | 0 shapes on V7, M8, V8, M9 in the first routed GDS | trial-2, 70a3940 | open (trial GDS) |
-| Reserved M7 tracks (deliverable 1) | tracks 0 to 3 of every 12 free | 0 block shapes on them in the first routed GDS | trial-2, 70a3940 | open (trial GDS) |
-| Track use M5 to M7 (deliverable 2) | table from the routed database | power 27.9% / 15.3% / 57.4%, reserved 33.3% of M7, signal 5.1% / 10.4% / 0.2% | trial-2, 70a3940 | open (trial grid) |
-| Vt mix | SLVT at most 25% of cells | 0% SLVT, 84.7% LVT, 15.3% RVT | trial-2, 70a3940 | open (trial database) |
-| Static IR drop | at most 3% per rail, strap-end feed | 2.88% VDD, 2.93% VSS at SS, estimate at floorplan (ir-2, 51ae443); 4.02% and 4.03% measured on the first grid's routed trial | ir-2, 51ae443; trial-2, 70a3940 | open |
-| Early sign-off check | lock, sdc, constrained, exceptions, taps | SIGNOFF PARTIAL, all judged items passed | early-2, 7d5f36b | met |
+| Bench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 | 16 of 16 runs; 100% lines and branches; 30 of 30 and 19 of 20 caught | pass-1, 812c321 | met |
+| Outline | 1.2:1 at 50% starting utilization, fixed at RTL freeze | 290.304 x 240.030 um = 69,682 um2 (1.209:1), 49.3% (50.0% with taps) | pass-1, 812c321 | met, frozen |
+| Pin edges | keys west, results east, ring north | as specified, checked by `flow/check_floorplan.tcl` | pass-1, 812c321 | met |
+| Layers (deliverable 1) | M2 to M7, no shape above M7 | 0 shapes on V7, M8, V8, M9 in the final GDS | pass-1, 812c321 | met |
+| Reserved M7 tracks (deliverable 1) | tracks 0 to 3 of every 12 free | 0 block shapes on them in the final GDS | pass-1, 812c321 | met |
+| Track use M5 to M7 (deliverable 2) | table from the routed database | power 62.0% / 15.3% / 57.4% of M5 / M6 / M7, signal 4.3% / 9.3% / 0.6%, reserved 33.3% of M7 free | pass-1, 812c321 | met |
+| Vt mix | SLVT at most 25% of cells | 0% SLVT, 82.1% LVT, 17.9% RVT of 45,890 cells | pass-1, 812c321 | met |
+| Static IR drop | at most 3% per rail, strap-end feed | 2.29% VDD, 2.35% VSS (sign-off); the own IR record reads 12.3% on the same database, cause not found | pass-1, 812c321 | met by sign-off; own record open |
+| Power | measured on the bench workload | 127.7 mW at TT, 115.2 mW of it in the SRAMs | pass-1, 812c321 | measured |
+| DRC and LVS | no violation; every pin on its net | 0 DRC violations (258 rules); 0 shorts, 0 of 49,917 nets open | pass-1, 812c321 | met |
 
-The first routed trial (trial-2) was built on the first grid and clock
-tree and checked through a scratch configuration, so its figures show
-the way to sign-off and close nothing. The cell power behind the IR figure is an estimate from Liberty with
-default activity, and the SRAM views are typical only, so every figure
-that rests on them is an estimate.
+The SRAM views are typical only and their power is what the specification
+states, so every figure that rests on them is an estimate.
 
 ## Building and testing
 
@@ -73,8 +74,8 @@ about ten minutes on eight threads.
 | `make place` | seven-metal stack, synthesis, floorplan, power grid and placement |
 | `make ir` | IR estimate at floorplan with both feed models |
 | `make cts route finish eco views` | clock tree, routing, fill and final views, ECO, hand-off views |
-| `make signoff` | every stage to GDS, then `signoff run` and the project's own checks |
-| `make own-checks` | the project's own checks on the final database and GDS |
+| `make signoff` | every stage to GDS and the hand-off views, then `signoff run --record` and the project's own checks; the hand-off is the finished route, or the ECO result with `HANDOFF_FROM=7_eco` |
+| `make own-checks` | the project's own checks on the hand-off database and GDS (`make -f signoff/checks.mk own-checks-bad` runs each on its bad input) |
 | `make bench` | the twelve bench runs with Verilator, outside `signoff` |
 | `make bench-engines3` | the writes, write-reset and workload runs with three engines |
 | `make cases` | regenerates the table images in `tests/cases/` |
@@ -99,22 +100,27 @@ stage runs again only when the content of its inputs changes.
 
 ## Open items
 
-- The first full pass on the present grid has not run. A routed trial
-  on the first grid (runs cts-1 to trial-2) routed with no violation and
-  passed most sign-off checks, and missed hold (func FF and shift),
-  clock-pin slew at TT, scan-net slew and port buffers. Their causes and
-  fixes are in `runs/trial_routed.rst`.
-- The IR drop of the present grid is a floorplan estimate with 0.1
-  points of margin at SS, and power takes about 69% of M5. The routed
-  trial on the first grid read 4.02% at the real workload power, higher
-  than the estimate assumed.
+- Signed off on the finished route, since the ECO stage did not route
+  clean: its detailed route stopped on SE pins without access point
+  (DRT-1231), and its full reroute ended with 10,116 violations (eco-1);
+  a second attempt stopped the same way (eco-2). Until the ECO routes
+  clean, `make signoff` hands off the finished route (`HANDOFF_FROM`
+  defaults to `6_final`) and `make eco` runs the ECO stage on its own.
+  Cause and next fix are in `runs/first_pass.rst`.
+- Open sign-off checks, each in `signoff/pending` with its figure: slack
+  (one shift-mode hold path at `scan_in[11]`, -23.8 ps), clocks (3
+  register clock pins at 118 ps of slew at TT; port registers up to
+  68.4 ps after the mean), electrical (0.401 ns on 5 far `scan_en`
+  loads).
+- Own checks that miss: clock-report (trunk buffer inputs up to 189 ps
+  of slew at TT against its 60 ps at every pin and corner) and
+  ir-record, whose 12.3% disagrees with the sign-off's 2.35% on the same
+  database for a reason not yet found.
+- 5,761 of the 6,828 hold cells added at the clock tree sit on scan
+  paths between flops on different leaves.
 - The engine logic is not fenced, and placement gathers it below the
   node SRAM rows rather than in the channels between the mirrored pairs.
 - One control mutant survives: a return-buffer entry's clock-gate enable
   held open, which only reloads unchanged data and so saves power alone.
-  The sign-off's proof did not decide it in its time.
 - The locked planned size (`cells = 100000`) is twice the statement of
   work's 50,000 placed instances. It is listed as pending.
-- The scan chain file
-  for the scan shift check and the hand-off views are still to be
-  completed.
