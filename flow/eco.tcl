@@ -342,8 +342,12 @@ foreach inst [$block getInsts] {
 # not touch. The nets of every cell within reach of a changed one are
 # therefore rerouted too. Cells are found through buckets of 5 um.
 set dbu [$block getDbUnitsPerMicron]
+# A neighbour's net with many pins is left routed: rerouted whole, its
+# far pins need access points again among wires that stay, and eco-1
+# and eco-2 stopped on such pins (SE pins of scan_en nets, DRT-1231).
 set bucket [expr {5 * $dbu}]
 set reach  [expr {1 * $dbu}]
+set neighbour_net_pins 8
 set buckets {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -375,7 +379,8 @@ foreach name $changed {
                 }
                 foreach iterm [$other getITerms] {
                     set net [$iterm getNet]
-                    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+                    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]
+                        && [llength [$net getITerms]] <= $neighbour_net_pins} {
                         dict set touched [$net getName] $net
                         incr neighbours
                     }
@@ -418,16 +423,38 @@ set route_args [list \
     -verbose 1]
 
 # Should the router still stop with DRT-1231 (a pin without access
-# point), the nets on that pin's cell lose their wires and the route
-# runs again, up to five times. After that every signal wire is
-# removed and the design is routed again on the kept guides.
+# point), the nets around that pin's cell lose their wires and the route
+# runs again, up to five times.
+# The pin named by DRT-1231 is on a net that is routed again, and the
+# wires that block its access belong to the cells around it, so the
+# nets of those cells with few pins lose their wires.
 proc destroy_cell_wires {inst} {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+    global buckets bucket reach neighbour_net_pins
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    set cells [list $inst]
+    for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+        for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+            if {[dict exists $buckets "$bx,$by"]} {
+                lappend cells {*}[dict get $buckets "$bx,$by"]
+            }
         }
     }
+    set destroyed 0
+    foreach cell [lsort -unique $cells] {
+        foreach iterm [$cell getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"
+                && [llength [$net getITerms]] <= $neighbour_net_pins} {
+                odb::dbWire_destroy [$net getWire]
+                incr destroyed
+            }
+        }
+    }
+    return $destroyed
 }
 set routed 0
 for {set attempt 0} {$attempt < 5 && !$routed} {incr attempt} {
@@ -446,21 +473,12 @@ for {set attempt 0} {$attempt < 5 && !$routed} {incr attempt} {
     if {$inst eq "NULL"} {
         break
     }
-    puts "eco: detailed route stopped at $pin_name, its cell's nets are routed again"
-    destroy_cell_wires $inst
+    puts "eco: detailed route stopped at $pin_name, [destroy_cell_wires $inst] nets around its cell are routed again"
 }
+# Routing every signal net again on the kept guides ended with 10,116
+# violations in eco-1, so the stage stops instead.
 if {!$routed} {
-    puts "eco: detailed route stopped ($message), routing every signal net again"
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} {
-            continue
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    detailed_route {*}$route_args
+    error "eco: detailed route still stops with DRT-1231 after five attempts"
 }
 
 set violations [detailed_route_num_drvs]
