@@ -224,56 +224,13 @@ puts $handle "port registers: [dict size $port_registers], $moved_registers late
 close $handle
 
 # ------------------------------------------------------------------
-# Far loads over the slew limit
+# Design rules
 # ------------------------------------------------------------------
 
-# repair_design leaves a net under case analysis alone, and scan_en
-# carries a case in both modes. Lifting it rebuilt the whole scan_en
-# tree, and the router then found SE pins without access point
-# (DRT-1231) among its thousands of loads. Loads over the slew target
-# on such a net get a buffer of their own at their centroid instead,
-# fed from their net, so that only that net is routed again.
-set load_slew_limit 290
-unset_case_analysis [get_ports scan_en]
-set far_loads {}
-set tree_nets [list [get_nets scan_en]]
-while {[llength $tree_nets]} {
-    set net [lindex $tree_nets 0]
-    set tree_nets [lrange $tree_nets 1 end]
-    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-        if {[get_property $pin slew_max] > $load_slew_limit} {
-            dict lappend far_loads [get_full_name $net] $pin
-        }
-        set cell [get_cells -of_objects $pin]
-        if {[string match BUF* [get_property $cell ref_name]]} {
-            lappend tree_nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-        }
-    }
-}
-set_case_analysis 0 [get_ports scan_en]
-set load_buffers 0
-dict for {net pins} $far_loads {
-    set sum_x 0
-    set sum_y 0
-    foreach pin $pins {
-        set iterm [sta::sta_to_db_pin $pin]
-        lassign [$iterm getAvgXY] found x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    set count [llength $pins]
-    set buffer_name "eco_loadbuf_$load_buffers"
-    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L \
-        -load_pins [lmap pin $pins {get_full_name $pin}] \
-        -location [list [expr {$sum_x / double($count) / $dbu}] [expr {$sum_y / double($count) / $dbu}]] \
-        -buffer_name $buffer_name \
-        -net_name ${buffer_name}_net
-    incr load_buffers
-}
-set handle [open $eco_report a]
-puts $handle "scan_en loads over $load_slew_limit ps: [llength [concat {*}[dict values $far_loads]]], $load_buffers buffers added"
-close $handle
-
+# scan_en carries a case in both modes, so repair_design leaves its tree
+# alone. eco-1 rebuilt that tree and eco-2 and eco-3 buffered its far
+# loads, and each stopped with DRT-1231 on the same SE pins. The tree is
+# now left as routed, and its far loads stay listed.
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]

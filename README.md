@@ -49,8 +49,9 @@ sign-off at commit 078e41c, whose scripts for those stages are the same.
 | Power | measured on the bench workload | 127.7 mW at TT, 115.2 mW of it in the SRAMs | pass-1, 812c321 | measured |
 | DRC and LVS | no violation; every pin on its net | 0 DRC violations (258 rules); 0 shorts, 0 of 49,917 nets open | pass-1, 812c321 | met |
 
-The SRAM views are typical only and their power is what the specification
-states, so every figure that rests on them is an estimate.
+The SRAM views are typical only, and their power is what their Liberty
+views and the specification's per-macro figures give, so every figure
+that rests on them is an estimate.
 
 ## Building and testing
 
