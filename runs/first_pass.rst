@@ -129,8 +129,24 @@ stopped with DRT-1231 on the same two SE pins as eco-1, in the same
 order, and was stopped by hand. Both attempts reroute every net of each
 cell within 1 um of a changed one, and such a cell's SE pin sits on a
 ``scan_en`` net of up to 38 loads, which is then routed again whole;
-the likely fix, not yet tried, is to leave nets of the ``scan_en`` tree
-out of that neighbour set.
+the fix tried next was to leave nets of the ``scan_en`` tree out of
+that neighbour set.
+
+eco-3 (commit e5a03fd) kept every net of more than 8 pins on such
+neighbours routed, and on a DRT-1231 stop freed the small nets around
+the named cell instead of the cell's own nets. It stopped on the same
+pin, ``u_subset1.g_engine[3].u_engine.g_context[1].key_q[31]_reg/SE``,
+after freeing 205 nets around it, and again with none left to free, and
+was stopped by hand. Every attempt so far had changed the ``scan_en``
+tree, so eco-4 (commit 473da5c) left it as routed: 93 cells added, 94
+changed, 1,907 nets rerouted. It stopped on the same SE pin, so the
+``scan_en`` changes are not the cause. What the four attempts share is
+the rest of the ECO (2 clock-pin buffers, 3 port-register buffers, 40
+slew buffers, 48 hold cells, 1 resized cell) and the fill: every filler
+and decap is taken out for the legalizer and placed again before the
+detailed route, so decaps with their M1 shapes can land beside pins
+whose wires were kept. Placing fill again only where cells changed, or
+plain fillers only, is the next attempt; it has not been run.
 
 6. Sign-off (signoff-1)
 =======================
@@ -183,8 +199,14 @@ electrical   OPEN, 7 of 13                0.401 ns on 5 far ``scan_en`` loads at
 The verdict of that run was SIGNOFF FAIL, because the pending list still
 held the rows of the earlier trials and the command fails a row under
 which nothing fails (each passing check above had only that item
-failing). The list now holds the three open checks and the own checks
-that missed. frozen, rebuilt, levels and faults had nothing to judge.
+failing). With the list reduced to the three open checks and the own
+checks that missed (commit 0d335f9), the whole run was repeated on the
+same hand-off (signoff-2, ``make signoff`` in the same clone): SIGNOFF
+OPEN, 25 checks passed, slack, clocks and electrical open with the same
+figures, and frozen, antenna, rebuilt, levels, faults and record not
+applicable (record: the 15 figures were written again, equal to those
+committed). The whole sign-off took about 20 minutes at ``-j 8``, most
+of it in drc.
 
 7. Own checks
 =============
@@ -231,4 +253,5 @@ good database too, so for them this shows only that the bad case fails.
   sign-off judges only register clock pins, where 3 pins miss.
 - Port registers on leaves whose parent also feeds SRAM branches are
   clocked up to 68 ps late.
-- The ECO stage has not yet routed clean on this design (section 5).
+- The ECO stage has not yet routed clean on this design in four
+  attempts (section 5).

@@ -33,6 +33,8 @@ grt-3      812c321   global route  +24.3       0        +7.1     1,874     -    
 drt-2      812c321   detail route  +37.8       0        +1.0     -         45,890 (2)  0      ``first_pass.rst``
 eco-1      2ca7e7f   ECO           -           -        -        -         -           10116  ``first_pass.rst``
 eco-2      51a1d55   ECO           -           -        -        -         -           -      ``first_pass.rst``
+eco-3      e5a03fd   ECO           -           -        -        -         -           -      ``first_pass.rst``
+eco-4      473da5c   ECO           -           -        -        -         -           -      ``first_pass.rst``
 pass-1     078e41c   sign-off      +45.9       0        -23.8    -         45,890 (2)  0      ``first_pass.rst``
 =========  ========  ============  ==========  =======  =======  ========  ==========  =====  ==========================
 
@@ -46,8 +48,8 @@ scripts that were committed only later, in the state recorded with them.
 (2) Without the 9,978 taps and the fill and decap cells; 55,868 with taps.
 
 Runs place-2 to drt-2 are the stages of pass-1 in a clean clone of
-812c321; eco-1 and eco-2 ran the ECO scripts of the commits named on
-drt-2's database, and neither routed clean (eco-2 was stopped after two
-DRT-1231 stops). pass-1's sign-off ran on drt-2's database at 078e41c.
+812c321; eco-1 to eco-4 ran the ECO scripts of the commits named on
+drt-2's database, and none routed clean (eco-2 to eco-4 were stopped by
+hand after DRT-1231 stops on the same pin). pass-1's sign-off ran on drt-2's database at 078e41c.
 The hold figure of pass-1 is the sign-off's worst over both modes (in
 shift at SS); its functional hold is +1.0 ps at FF.

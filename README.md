@@ -17,11 +17,12 @@ and 45,890 placed standard cells (55,868 with taps).
 outline fixed at 290.304 x 240.030 um). The first full pass, pass-1, ran
 `make signoff` from a clean checkout to GDS and the whole sign-off in
 both modes at SS, TT and FF (`runs/first_pass.rst`). Its ECO stage did
-not route clean, so pass-1 signs off the finished route. Every check of
-the sign-off command passes on it except slack (one shift-mode hold
-miss), clocks (clock-pin slew at TT on three pins, port-register skew)
-and electrical (slew on the far `scan_en` loads); these stand in
-`signoff/pending` with their figures, with the project's own checks.
+not route clean, so pass-1 signs off the finished route. The verdict is
+SIGNOFF OPEN: 25 checks pass, and slack (one shift-mode hold miss),
+clocks (clock-pin slew at TT on three pins, port-register skew) and
+electrical (slew on the far `scan_en` loads) are open; these stand in
+`signoff/pending` with their figures, with the project's own checks
+that miss.
 
 ## Targets and results
 
@@ -104,7 +105,7 @@ stage runs again only when the content of its inputs changes.
 - Signed off on the finished route, since the ECO stage did not route
   clean: its detailed route stopped on SE pins without access point
   (DRT-1231), and its full reroute ended with 10,116 violations (eco-1);
-  a second attempt stopped the same way (eco-2). Until the ECO routes
+  three more attempts (eco-2 to eco-4) stopped on the same pin. Until the ECO routes
   clean, `make signoff` hands off the finished route (`HANDOFF_FROM`
   defaults to `6_final`) and `make eco` runs the ECO stage on its own.
   Cause and next fix are in `runs/first_pass.rst`.
