@@ -30,7 +30,10 @@ report_tns >> $eco_report
 # Cells before the ECO
 # ------------------------------------------------------------------
 
-remove_fillers
+# Fill stays in place here, and only the fill around new and resized
+# cells is taken out before they are legalized (below). eco-1 to eco-4
+# took out every filler and decap and placed them again before the
+# detailed route, and each stopped on a pin without access point.
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -247,6 +250,57 @@ set_dont_use $dont_use_cells
 # Legalize the changed cells only
 # ------------------------------------------------------------------
 
+# Fill within 4 um of a new or resized cell is taken out, so that the
+# legalizer finds free sites beside it. Fill elsewhere, decaps
+# included, keeps its place next to the wires that stay.
+set fill_window [expr {4 * $dbu}]
+set fill_bucket [expr {5 * $dbu}]
+set fill_cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+        continue
+    }
+    set box [$inst getBBox]
+    dict lappend fill_cells "[expr {[$box xMin] / $fill_bucket}],[expr {[$box yMin] / $fill_bucket}]" \
+        [list [$inst getName] $inst]
+}
+set removed_fill {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] getType] eq "CORE_SPACER" || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq $master} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $fill_window}]
+    set y0 [expr {[$box yMin] - $fill_window}]
+    set x1 [expr {[$box xMax] + $fill_window}]
+    set y1 [expr {[$box yMax] + $fill_window}]
+    for {set bx [expr {$x0 / $fill_bucket - 1}]} {$bx <= $x1 / $fill_bucket} {incr bx} {
+        for {set by [expr {$y0 / $fill_bucket - 1}]} {$by <= $y1 / $fill_bucket} {incr by} {
+            if {![dict exists $fill_cells "$bx,$by"]} {
+                continue
+            }
+            foreach entry [dict get $fill_cells "$bx,$by"] {
+                lassign $entry fill_name fill
+                if {[dict exists $removed_fill $fill_name]} {
+                    continue
+                }
+                set fill_box [$fill getBBox]
+                if {[$fill_box xMax] < $x0 || [$fill_box xMin] > $x1 || [$fill_box yMax] < $y0 || [$fill_box yMin] > $y1} {
+                    continue
+                }
+                dict set removed_fill $fill_name 1
+                odb::dbInst_destroy $fill
+            }
+        }
+    }
+}
+puts "eco: [dict size $removed_fill] fill cells taken out around new and resized cells"
+
 # Unchanged cells are locked around the legalizer, so only new and
 # resized cells move.
 set locked {}
@@ -359,8 +413,8 @@ close $handle
 
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
 
-# The fill taken out above goes back before detailed routing, so the
-# router sees the decaps' M1 shapes.
+# The gaps left around the changed cells are filled again before
+# detailed routing, so the router sees the decaps' M1 shapes.
 set fillers {}
 foreach flavor {L R SL} {
     foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
