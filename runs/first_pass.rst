@@ -145,8 +145,17 @@ the rest of the ECO (2 clock-pin buffers, 3 port-register buffers, 40
 slew buffers, 48 hold cells, 1 resized cell) and the fill: every filler
 and decap is taken out for the legalizer and placed again before the
 detailed route, so decaps with their M1 shapes can land beside pins
-whose wires were kept. Placing fill again only where cells changed, or
-plain fillers only, is the next attempt; it has not been run.
+whose wires were kept.
+
+eco-5 (commit 8e164dd) took out only the fill within 4 um of new and
+resized cells (6,254 fill cells) and kept the rest in place. It stopped
+on the same pin. On the finished route that flop's SE pin is on a
+routed net of 79 pins, its D pin on one of 25, its SI and QN pins on
+nets of 2 and 3; only the last two can have lost their wires. The
+router computes access for every pin of a cell whose neighbourhood
+changed, so a new or moved cell that abuts this flop is the likely
+cause. Padding new and resized cells by a site on each side before
+they are legalized is the next attempt; it has not been run.
 
 6. Sign-off (signoff-1)
 =======================
@@ -253,5 +262,5 @@ good database too, so for them this shows only that the bad case fails.
   sign-off judges only register clock pins, where 3 pins miss.
 - Port registers on leaves whose parent also feeds SRAM branches are
   clocked up to 68 ps late.
-- The ECO stage has not yet routed clean on this design in four
+- The ECO stage has not yet routed clean on this design in five
   attempts (section 5).

@@ -35,6 +35,7 @@ eco-1      2ca7e7f   ECO           -           -        -        -         -    
 eco-2      51a1d55   ECO           -           -        -        -         -           -      ``first_pass.rst``
 eco-3      e5a03fd   ECO           -           -        -        -         -           -      ``first_pass.rst``
 eco-4      473da5c   ECO           -           -        -        -         -           -      ``first_pass.rst``
+eco-5      8e164dd   ECO           -           -        -        -         -           -      ``first_pass.rst``
 pass-1     078e41c   sign-off      +45.9       0        -23.8    -         45,890 (2)  0      ``first_pass.rst``
 =========  ========  ============  ==========  =======  =======  ========  ==========  =====  ==========================
 
@@ -48,8 +49,8 @@ scripts that were committed only later, in the state recorded with them.
 (2) Without the 9,978 taps and the fill and decap cells; 55,868 with taps.
 
 Runs place-2 to drt-2 are the stages of pass-1 in a clean clone of
-812c321; eco-1 to eco-4 ran the ECO scripts of the commits named on
-drt-2's database, and none routed clean (eco-2 to eco-4 were stopped by
+812c321; eco-1 to eco-5 ran the ECO scripts of the commits named on
+drt-2's database, and none routed clean (eco-2 to eco-5 were stopped by
 hand after DRT-1231 stops on the same pin). pass-1's sign-off ran on drt-2's database at 078e41c.
 The hold figure of pass-1 is the sign-off's worst over both modes (in
 shift at SS); its functional hold is +1.0 ps at FF.

@@ -29,7 +29,9 @@ that miss.
 Each figure names the run that made it and the commit it ran on. The run
 table and records are in `runs/`. Sign-off figures are from pass-1: the
 stages to the finished route at commit 812c321, the hand-off, views and
-sign-off at commit 078e41c, whose scripts for those stages are the same.
+sign-off at commit 078e41c (whose scripts for those stages are the
+same), and the sign-off repeated at commit 0d335f9 with the pending list
+reduced to the open items (signoff-2, SIGNOFF OPEN, the same figures).
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -69,7 +71,7 @@ The test command, which CI runs, is:
 It runs lock, design, bench, mutants and coverage through `signoff`, the
 flow through global placement with its log checks and the floorplan and
 scan check, and `signoff run --early` on the placed database. It takes
-about ten minutes on eight threads.
+about twelve minutes on eight threads (run at commit 566ed33 in a fresh clone with an empty environment).
 
 | Command | What it does |
 |---|---|
@@ -105,7 +107,7 @@ stage runs again only when the content of its inputs changes.
 - Signed off on the finished route, since the ECO stage did not route
   clean: its detailed route stopped on SE pins without access point
   (DRT-1231), and its full reroute ended with 10,116 violations (eco-1);
-  three more attempts (eco-2 to eco-4) stopped on the same pin. Until the ECO routes
+  four more attempts (eco-2 to eco-5) stopped on the same pin. Until the ECO routes
   clean, `make signoff` hands off the finished route (`HANDOFF_FROM`
   defaults to `6_final`) and `make eco` runs the ECO stage on its own.
   Cause and next fix are in `runs/first_pass.rst`.
