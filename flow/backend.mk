@@ -7,10 +7,9 @@
 
 BACKEND_COMMON := flow/setup.tcl flow/stage_figures.tcl $(SDC_FILES)
 VIEW_CORNERS   := SS TT FF
-# The hand-off takes the finished route until the ECO stage routes
-# clean on this design (runs/first_pass.rst); HANDOFF_FROM=7_eco hands
-# off the ECO result instead.
-HANDOFF_FROM   ?= 6_final
+# The hand-off takes the ECO result. HANDOFF_FROM=6_final hands off the
+# finished route instead.
+HANDOFF_FROM   ?= 7_eco
 VIEWS_DIR      := $(RUN_DIR)/views
 FINAL_DIR      := $(RUN_DIR)/final
 FINAL_FILES    := odb gds v spef def

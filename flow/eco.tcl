@@ -227,13 +227,59 @@ puts $handle "port registers: [dict size $port_registers], $moved_registers late
 close $handle
 
 # ------------------------------------------------------------------
+# Far scan_en loads
+# ------------------------------------------------------------------
+
+# repair_design leaves a net under case analysis alone, and scan_en
+# carries a case in both modes. Lifted, it rebuilt the whole scan_en
+# tree in eco-1. Loads over the slew target get a buffer of their own at
+# their centroid instead, fed from their net, so that only that net is
+# routed again.
+set load_slew_limit 290
+unset_case_analysis [get_ports scan_en]
+set far_loads {}
+set tree_nets [list [get_nets scan_en]]
+while {[llength $tree_nets]} {
+    set net [lindex $tree_nets 0]
+    set tree_nets [lrange $tree_nets 1 end]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        if {[get_property $pin slew_max] > $load_slew_limit} {
+            dict lappend far_loads [get_full_name $net] $pin
+        }
+        set cell [get_cells -of_objects $pin]
+        if {[string match BUF* [get_property $cell ref_name]]} {
+            lappend tree_nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        }
+    }
+}
+set_case_analysis 0 [get_ports scan_en]
+set load_buffers 0
+dict for {net pins} $far_loads {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [llength $pins]
+    set buffer_name "eco_loadbuf_$load_buffers"
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L \
+        -load_pins [lmap pin $pins {get_full_name $pin}] \
+        -location [list [expr {$sum_x / double($count) / $dbu}] [expr {$sum_y / double($count) / $dbu}]] \
+        -buffer_name $buffer_name \
+        -net_name ${buffer_name}_net
+    incr load_buffers
+}
+set handle [open $eco_report a]
+puts $handle "scan_en loads over $load_slew_limit ps: [llength [concat {*}[dict values $far_loads]]], $load_buffers buffers added"
+close $handle
+
+# ------------------------------------------------------------------
 # Design rules
 # ------------------------------------------------------------------
 
-# scan_en carries a case in both modes, so repair_design leaves its tree
-# alone. eco-1 rebuilt that tree and eco-2 and eco-3 buffered its far
-# loads, and each stopped with DRT-1231 on the same SE pins. The tree is
-# now left as routed, and its far loads stay listed.
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
@@ -424,6 +470,9 @@ foreach flavor {L R SL} {
 filler_placement $fillers
 global_connect
 
+# The placed ECO is kept, so that a detailed-route trial can start here.
+write_db $run_dir/7_eco_placed.odb
+
 # ------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------
@@ -434,11 +483,13 @@ set route_args [list \
     -verbose 1]
 
 # Should the router still stop with DRT-1231 (a pin without access
-# point), the nets around that pin's cell lose their wires and the route
-# runs again, up to five times.
-# The pin named by DRT-1231 is on a net that is routed again, and the
-# wires that block its access belong to the cells around it, so the
-# nets of those cells with few pins lose their wires.
+# point), the nets of that pin's cell and the small nets of the cells
+# around it lose their wires, and the route runs again.
+# In eco-1 to eco-6 the pin named by DRT-1231 was an SE pin on a scan_en
+# net that kept its wires (79 pins in eco-5 and eco-6), with no cell
+# around it changed. With that cell's nets routed afresh, the trial
+# route went past that pin, so every net of the named cell is taken,
+# whatever its size; of the cells around it, only nets with few pins.
 proc destroy_cell_wires {inst} {
     global buckets bucket reach neighbour_net_pins
     set box [$inst getBBox]
@@ -446,7 +497,7 @@ proc destroy_cell_wires {inst} {
     set y0 [expr {[$box yMin] - $reach}]
     set x1 [expr {[$box xMax] + $reach}]
     set y1 [expr {[$box yMax] + $reach}]
-    set cells [list $inst]
+    set cells {}
     for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
         for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
             if {[dict exists $buckets "$bx,$by"]} {
@@ -455,11 +506,13 @@ proc destroy_cell_wires {inst} {
         }
     }
     set destroyed 0
-    foreach cell [lsort -unique $cells] {
+    foreach cell [linsert [lsort -unique $cells] 0 $inst] {
         foreach iterm [$cell getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"
-                && [llength [$net getITerms]] <= $neighbour_net_pins} {
+            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+                continue
+            }
+            if {$cell eq $inst || [llength [$net getITerms]] <= $neighbour_net_pins} {
                 odb::dbWire_destroy [$net getWire]
                 incr destroyed
             }
@@ -467,8 +520,10 @@ proc destroy_cell_wires {inst} {
     }
     return $destroyed
 }
+set route_attempts 12
 set routed 0
-for {set attempt 0} {$attempt < 5 && !$routed} {incr attempt} {
+set stopped_at {}
+for {set attempt 0} {$attempt < $route_attempts && !$routed} {incr attempt} {
     set route_log ""
     if {![catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
         set routed 1
@@ -484,12 +539,16 @@ for {set attempt 0} {$attempt < 5 && !$routed} {incr attempt} {
     if {$inst eq "NULL"} {
         break
     }
-    puts "eco: detailed route stopped at $pin_name, [destroy_cell_wires $inst] nets around its cell are routed again"
+    lappend stopped_at $pin_name
+    puts "eco: detailed route stopped at $pin_name, [destroy_cell_wires $inst] nets of its cell and around it are routed again"
 }
+set handle [open $eco_report a]
+puts $handle "detailed route: [expr {$attempt + $routed}] runs, stopped with DRT-1231 at: [expr {[llength $stopped_at] ? [join $stopped_at {, }] : {none}}]"
+close $handle
 # Routing every signal net again on the kept guides ended with 10,116
 # violations in eco-1, so the stage stops instead.
 if {!$routed} {
-    error "eco: detailed route still stops with DRT-1231 after five attempts"
+    error "eco: detailed route still stops with DRT-1231 after $route_attempts attempts"
 }
 
 set violations [detailed_route_num_drvs]

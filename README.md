@@ -78,7 +78,7 @@ about twelve minutes on eight threads (run at commit 566ed33 in a fresh clone wi
 | `make place` | seven-metal stack, synthesis, floorplan, power grid and placement |
 | `make ir` | IR estimate at floorplan with both feed models |
 | `make cts route finish eco views` | clock tree, routing, fill and final views, ECO, hand-off views |
-| `make signoff` | every stage to GDS and the hand-off views, then `signoff run --record` and the project's own checks; the hand-off is the finished route, or the ECO result with `HANDOFF_FROM=7_eco` |
+| `make signoff` | every stage to GDS and the hand-off views, then `signoff run --record` and the project's own checks; the hand-off is the ECO result, or the finished route with `HANDOFF_FROM=6_final` |
 | `make own-checks` | the project's own checks on the hand-off database and GDS (`make -f signoff/checks.mk own-checks-bad` runs each on its bad input) |
 | `make bench` | the twelve bench runs with Verilator, outside `signoff` |
 | `make bench-engines3` | the writes, write-reset and workload runs with three engines |
