@@ -454,7 +454,13 @@ foreach net [dict values $touched] {
 }
 report_vt_mix $report_dir/eco_vt_mix.rpt
 set handle [open $eco_report a]
-puts $handle "cells: [expr {[llength [$block getInsts]] - [dict size $before]}] added, [llength $changed] changed, [dict size $touched] nets rerouted ($neighbours beside changed cells)"
+set added 0
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        incr added
+    }
+}
+puts $handle "cells: $added added, [llength $changed] changed, [dict size $removed_fill] fill cells taken out, [dict size $touched] nets rerouted ($neighbours beside changed cells)"
 close $handle
 
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
