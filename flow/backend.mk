@@ -21,7 +21,7 @@ FINAL_FILES    := odb gds v spef def
 $(eval $(call stage_inputs,$(RUN_DIR)/4_cts.inputs,$(BACKEND_COMMON) flow/cts.tcl $(RUN_DIR)/3_place.odb,THREADS=$(THREADS)))
 $(eval $(call stage_inputs,$(RUN_DIR)/5_route.inputs,$(BACKEND_COMMON) flow/route.tcl $(RUN_DIR)/4_cts.odb,THREADS=$(THREADS)))
 $(eval $(call stage_inputs,$(RUN_DIR)/6_final.inputs,$(BACKEND_COMMON) flow/finish.tcl $(RUN_DIR)/5_route.odb $(PLATFORM_STAMP),THREADS=$(THREADS)))
-$(eval $(call stage_inputs,$(RUN_DIR)/7_eco_route.inputs,$(BACKEND_COMMON) flow/eco.tcl $(RUN_DIR)/6_final.odb $(RUN_DIR)/6_final.spef,THREADS=$(THREADS)))
+$(eval $(call stage_inputs,$(RUN_DIR)/7_eco_route.inputs,$(BACKEND_COMMON) flow/eco.tcl flow/eco_route.tcl $(RUN_DIR)/6_final.odb $(RUN_DIR)/6_final.spef,THREADS=$(THREADS)))
 $(eval $(call stage_inputs,$(RUN_DIR)/7_eco.inputs,$(BACKEND_COMMON) flow/finish.tcl $(RUN_DIR)/7_eco_route.odb $(PLATFORM_STAMP),THREADS=$(THREADS)))
 $(eval $(call stage_inputs,$(FINAL_DIR)/handoff.inputs,$(RUN_DIR)/$(HANDOFF_FROM).gds,HANDOFF_FROM=$(HANDOFF_FROM)))
 $(eval $(call stage_inputs,$(VIEWS_DIR)/abstract.inputs,flow/setup.tcl flow/views.tcl $(SDC_FILES) $(FINAL_DIR)/tanaro_cls.gds,HANDOFF_FROM=$(HANDOFF_FROM)))
@@ -71,8 +71,20 @@ $(RUN_DIR)/6_final.odb $(RUN_DIR)/6_final.spef: $(RUN_DIR)/6_final.gds
 .PHONY: eco
 eco: $(RUN_DIR)/7_eco.gds
 
+# Each route attempt starts from the placed ECO in a session of its own.
+# An attempt that stops with DRT-1231 names its pin in 7_eco_route.stops
+# and exits with 3, and the next one frees the nets around that pin.
+ECO_ROUTE_ATTEMPTS := 12
+
 $(RUN_DIR)/7_eco_route.odb: $(RUN_DIR)/7_eco_route.inputs
-	ECO_FROM=6_final $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/7_eco_route.log
+	ECO_FROM=6_final $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/7_eco_place.log
+	rm -f $(RUN_DIR)/7_eco_route.stops $(LOG_DIR)/7_eco_route_*.log
+	for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
+	    status=0; \
+	    $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(LOG_DIR)/7_eco_route_$$attempt.log || status=$$?; \
+	    [ $$status -eq 3 ] || exit $$status; \
+	done; \
+	echo "eco: the route still stops with DRT-1231 after $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1
 
 $(RUN_DIR)/7_eco.gds: $(RUN_DIR)/7_eco.inputs
 	FINISH_FROM=7_eco_route FINISH_TO=7_eco $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/7_eco.log

@@ -339,7 +339,7 @@ foreach inst [$block getInsts] {
                 if {[$fill_box xMax] < $x0 || [$fill_box xMin] > $x1 || [$fill_box yMax] < $y0 || [$fill_box yMin] > $y1} {
                     continue
                 }
-                dict set removed_fill $fill_name 1
+                dict set removed_fill $fill_name [list [$fill getMaster] [$fill getLocation] [$fill getOrient]]
                 odb::dbInst_destroy $fill
             }
         }
@@ -368,6 +368,58 @@ detailed_placement -max_displacement $legalize_reach
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+
+# Fill that the legalized cells leave free goes back exactly where it
+# was, since the kept wires were routed beside it and a decap placed
+# afresh brings M1 shapes of its own. The remaining gaps are filled in
+# finish.tcl, after routing, with plain fillers only.
+set moved_boxes {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] getType] eq "CORE_SPACER" || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    for {set bx [expr {[$box xMin] / $fill_bucket}]} {$bx <= [$box xMax] / $fill_bucket} {incr bx} {
+        for {set by [expr {[$box yMin] / $fill_bucket}]} {$by <= [$box yMax] / $fill_bucket} {incr by} {
+            dict lappend moved_boxes "$bx,$by" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+set restored_fill 0
+dict for {fill_name entry} $removed_fill {
+    lassign $entry master location orient
+    lassign $location x0 y0
+    set x1 [expr {$x0 + [$master getWidth]}]
+    set y1 [expr {$y0 + [$master getHeight]}]
+    set free 1
+    for {set bx [expr {$x0 / $fill_bucket}]} {$bx <= $x1 / $fill_bucket && $free} {incr bx} {
+        for {set by [expr {$y0 / $fill_bucket}]} {$by <= $y1 / $fill_bucket && $free} {incr by} {
+            if {![dict exists $moved_boxes "$bx,$by"]} {
+                continue
+            }
+            foreach box [dict get $moved_boxes "$bx,$by"] {
+                lassign $box mx0 my0 mx1 my1
+                if {$mx0 < $x1 && $mx1 > $x0 && $my0 < $y1 && $my1 > $y0} {
+                    set free 0
+                    break
+                }
+            }
+        }
+    }
+    if {$free} {
+        set fill [odb::dbInst_create $block $master $fill_name]
+        $fill setOrient $orient
+        $fill setLocation $x0 $y0
+        $fill setPlacementStatus PLACED
+        incr restored_fill
+    }
+}
+puts "eco: $restored_fill of [dict size $removed_fill] fill cells back in place"
+global_connect
 check_placement -verbose
 
 # Every net on a new, resized or moved cell loses its wires, so the
@@ -460,120 +512,11 @@ foreach inst [$block getInsts] {
         incr added
     }
 }
-puts $handle "cells: $added added, [llength $changed] changed, [dict size $removed_fill] fill cells taken out, [dict size $touched] nets rerouted ($neighbours beside changed cells)"
+puts $handle "cells: $added added, [llength $changed] changed, [dict size $removed_fill] fill cells taken out and $restored_fill put back, [dict size $touched] nets rerouted ($neighbours beside changed cells)"
 close $handle
 
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
 
-# The gaps left around the changed cells are filled again before
-# detailed routing, so the router sees the decaps' M1 shapes.
-set fillers {}
-foreach flavor {L R SL} {
-    foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fillers ${size}_ASAP7_75t_$flavor
-    }
-}
-filler_placement $fillers
-global_connect
-
-# The placed ECO is kept, so that a detailed-route trial can start here.
+# The router runs in eco_route.tcl, in a session of its own for each
+# attempt, so that every attempt starts from this database.
 write_db $run_dir/7_eco_placed.odb
-
-# ------------------------------------------------------------------
-# Detailed route
-# ------------------------------------------------------------------
-
-set route_args [list \
-    -output_drc $report_dir/eco_drt_violations.rpt \
-    -droute_end_iter 64 \
-    -verbose 1]
-
-# Should the router still stop with DRT-1231 (a pin without access
-# point), the nets of that pin's cell and the small nets of the cells
-# around it lose their wires, and the route runs again.
-# In eco-1 to eco-6 the pin named by DRT-1231 was an SE pin on a scan_en
-# net that kept its wires (79 pins in eco-5 and eco-6), with no cell
-# around it changed. With that cell's nets routed afresh, the trial
-# route went past that pin, so every net of the named cell is taken,
-# whatever its size; of the cells around it, only nets with few pins.
-proc destroy_cell_wires {inst} {
-    global buckets bucket reach neighbour_net_pins
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $reach}]
-    set y0 [expr {[$box yMin] - $reach}]
-    set x1 [expr {[$box xMax] + $reach}]
-    set y1 [expr {[$box yMax] + $reach}]
-    set cells {}
-    for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
-        for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
-            if {[dict exists $buckets "$bx,$by"]} {
-                lappend cells {*}[dict get $buckets "$bx,$by"]
-            }
-        }
-    }
-    set destroyed 0
-    foreach cell [linsert [lsort -unique $cells] 0 $inst] {
-        foreach iterm [$cell getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
-                continue
-            }
-            if {$cell eq $inst || [llength [$net getITerms]] <= $neighbour_net_pins} {
-                odb::dbWire_destroy [$net getWire]
-                incr destroyed
-            }
-        }
-    }
-    return $destroyed
-}
-set route_attempts 12
-set routed 0
-set stopped_at {}
-for {set attempt 0} {$attempt < $route_attempts && !$routed} {incr attempt} {
-    set route_log ""
-    if {![catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
-        set routed 1
-        break
-    }
-    if {![string match *DRT-1231* $message]} {
-        error "eco: detailed route stopped: $message"
-    }
-    set pin_name ""
-    regexp {Pin (\S+) does not have access point} $route_log -> pin_name
-    # The log names the pin as the database does, brackets escaped.
-    set inst [$block findInst [regsub {/[^/]+$} $pin_name ""]]
-    if {$inst eq "NULL"} {
-        break
-    }
-    lappend stopped_at $pin_name
-    puts "eco: detailed route stopped at $pin_name, [destroy_cell_wires $inst] nets of its cell and around it are routed again"
-}
-set handle [open $eco_report a]
-puts $handle "detailed route: [expr {$attempt + $routed}] runs, stopped with DRT-1231 at: [expr {[llength $stopped_at] ? [join $stopped_at {, }] : {none}}]"
-close $handle
-# Routing every signal net again on the kept guides ended with 10,116
-# violations in eco-1, so the stage stops instead.
-if {!$routed} {
-    error "eco: detailed route still stops with DRT-1231 after $route_attempts attempts"
-}
-
-set violations [detailed_route_num_drvs]
-set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.rpt]
-
-# ------------------------------------------------------------------
-# Checkpoint
-# ------------------------------------------------------------------
-
-set handle [open $eco_report a]
-puts $handle "routing violations: $violations, antenna nets: $antenna_nets"
-close $handle
-puts [exec cat $eco_report]
-
-# Extraction and the stream follow in finish.tcl, run on this database.
-# A database with violations is kept under another name, so that make
-# does not take it for a finished stage.
-if {$violations > 0 || $antenna_nets > 0} {
-    write_db $run_dir/7_eco_route_violations.odb
-    error "eco: $violations routing violations and $antenna_nets antenna nets remain"
-}
-write_db $run_dir/7_eco_route.odb
