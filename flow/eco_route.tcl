@@ -14,7 +14,7 @@ set eco_report $report_dir/eco.rpt
 # ------------------------------------------------------------------
 
 # The router can stop with DRT-1231 (a pin without access point) on a
-# pin whose net kept its wires. In eco-1 to eco-8 each such pin was on a
+# pin whose net kept its wires. In eco-1 to eco-9 each such pin was on a
 # net that kept its wires (often a scan_en net of up to 79 pins), and no
 # cell around it had changed. With that cell's nets routed afresh, a
 # trial route went past the pin. Every attempt therefore starts from the
@@ -22,11 +22,15 @@ set eco_report $report_dir/eco.rpt
 # whatever its size, and the nets of up to 8 pins of the cells within
 # 1 um of it. A stopped route leaves partial wires behind, which is why
 # the attempt does not go on in the same session.
+# The pins in eco_stops.txt stopped eco-7 to eco-9 on this design, in
+# that order, so they are freed from the first attempt on.
+set stops [read_list [file join [file dirname [info script]] eco_stops.txt]]
+set known [llength $stops]
 set stops_file $run_dir/7_eco_route.stops
-set stops {}
 if {[file exists $stops_file]} {
-    set stops [read_list $stops_file]
+    lappend stops {*}[read_list $stops_file]
 }
+set attempt [expr {[llength $stops] - $known + 1}]
 
 set reach [expr {1 * [$block getDbUnitsPerMicron]}]
 set neighbour_net_pins 8
@@ -58,7 +62,7 @@ foreach pin_name $stops {
         }
     }
 }
-puts "eco_route: [llength $stops] earlier stops, [dict size $freed] nets freed"
+puts "eco_route: attempt $attempt, nets freed around [llength $stops] pins, [dict size $freed] nets"
 
 # ------------------------------------------------------------------
 # Detailed route
@@ -73,7 +77,7 @@ if {[catch {tee -variable route_log {detailed_route \
         set handle [open $stops_file a]
         puts $handle $pin_name
         close $handle
-        puts "eco_route: stopped at $pin_name, attempt [expr {[llength $stops] + 1}]"
+        puts "eco_route: stopped at $pin_name, attempt $attempt"
         exit 3
     }
     error "eco_route: detailed route stopped: $message"
@@ -87,7 +91,7 @@ set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.rpt]
 # ------------------------------------------------------------------
 
 set handle [open $eco_report a]
-puts $handle "detailed route: attempt [expr {[llength $stops] + 1}], earlier stops with DRT-1231 at: [expr {[llength $stops] ? [join $stops {, }] : {none}}]"
+puts $handle "detailed route: attempt $attempt, nets freed around [llength $stops] pins ($known known before the run): [join $stops {, }]"
 puts $handle "routing violations: $violations, antenna nets: $antenna_nets"
 close $handle
 puts [exec cat $eco_report]
