@@ -333,15 +333,20 @@ Run                                        Simulated   Wall    Verdict
 ``test=workload,seed=8``                   30 us       0.1 s   pass
 =========================================  ==========  ======  =======
 
-The sign-off's mutant check passed on the RTL: 29 of 30 mutants drawn
-over all modules and 19 of 20 in control logic were caught. The two
-survivors are a wrong field width for the protocol field in the
-malformed-node test of one engine, which the synthetic trees should
-reveal in either direction and which may change no output, and a clock
-gate of one return-buffer entry held open, which only adds loads of
-unchanged data. Line coverage of the RTL over the twelve runs, measured
-with Verilator's line coverage, was complete. The sign-off's coverage
-check has not been run.
+The sign-off's mutant check passed on the RTL in pass-1: all 30 mutants
+drawn over all modules and 19 of 20 in control logic were caught. The
+survivor holds the write term of one return-buffer entry's clock-gate
+enable at 1 (entry 10), so that entry loads ``entry_data`` whenever the
+merge stage presents index 10 without a write. No test at the ports can
+catch it. With no write, the merge stage presents the dispatch's tail
+index, which is either a free slot, later written in full by its own
+result, or, with all 32 results outstanding, the slot of the oldest
+result, which has already moved to the output register (or moves at the
+same edge). The entry's data therefore never reaches ``res_data``
+changed, and the mutant only costs clock power. The bench observes
+ports alone, so it stays a listed survivor. Line and branch coverage of
+the RTL over the bench runs was complete in the sign-off's coverage
+check of pass-1.
 
 6. Readings of the specification
 ================================

@@ -69,10 +69,11 @@ puts "eco_route: attempt $attempt, nets freed around [llength $stops] pins, [dic
 # ------------------------------------------------------------------
 
 set route_log ""
-if {[catch {tee -variable route_log {detailed_route \
-        -output_drc $report_dir/eco_drt_violations.rpt \
-        -droute_end_iter 64 \
-        -verbose 1}} message]} {
+set route_command [list detailed_route \
+    -output_drc $report_dir/eco_drt_violations.rpt \
+    -droute_end_iter 64 \
+    -verbose 1]
+if {[catch {tee -variable route_log $route_command} message]} {
     if {[string match *DRT-1231* $message] && [regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
         set handle [open $stops_file a]
         puts $handle $pin_name

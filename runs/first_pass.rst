@@ -151,11 +151,10 @@ eco-5 (commit 8e164dd) took out only the fill within 4 um of new and
 resized cells (6,254 fill cells) and kept the rest in place. It stopped
 on the same pin. On the finished route that flop's SE pin is on a
 routed net of 79 pins, its D pin on one of 25, its SI and QN pins on
-nets of 2 and 3; only the last two can have lost their wires. The
-router computes access for every pin of a cell whose neighbourhood
-changed, so a new or moved cell that abuts this flop is the likely
-cause. Padding new and resized cells by a site on each side before
-they are legalized is the next attempt; it has not been run.
+nets of 2 and 3; only the last two can have lost their wires. A new or
+moved cell abutting the flop was taken for the likely cause. eco-6
+found no changed cell within 3 um of the flop, and the ECO attempts
+that followed are recorded in ``second_pass.rst``.
 
 6. Sign-off (signoff-1)
 =======================
