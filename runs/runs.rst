@@ -37,6 +37,12 @@ eco-3      e5a03fd   ECO           -           -        -        -         -    
 eco-4      473da5c   ECO           -           -        -        -         -           -      ``first_pass.rst``
 eco-5      8e164dd   ECO           -           -        -        -         -           -      ``first_pass.rst``
 pass-1     078e41c   sign-off      +45.9       0        -23.8    -         45,890 (2)  0      ``first_pass.rst``
+eco-6      fe7d8a2+  ECO           -           -        -        -         -           -      ``second_pass.rst``
+eco-7      5763b35   ECO           -           -        -        -         -           -      ``second_pass.rst``
+eco-8      5763b35   ECO           -           -        -        -         -           -      ``second_pass.rst``
+eco-9      3f12b6c   ECO           -           -        -        -         -           -      ``second_pass.rst``
+eco-10     18a41f7   ECO           +38.1       0        -7.4     -         45,988 (3)  0      ``second_pass.rst``
+pass-2     a2820f7   sign-off      +46.0       0        -20.0    -         45,988 (3)  0      ``second_pass.rst``
 =========  ========  ============  ==========  =======  =======  ========  ==========  =====  ==========================
 
 Cells are standard-cell instances (taps included, the 24 macros not).
@@ -48,9 +54,19 @@ scripts that were committed only later, in the state recorded with them.
 
 (2) Without the 9,978 taps and the fill and decap cells; 55,868 with taps.
 
+(3) Without the 9,978 taps and the fill and decap cells; 55,966 with taps.
+
 Runs place-2 to drt-2 are the stages of pass-1 in a clean clone of
 812c321; eco-1 to eco-5 ran the ECO scripts of the commits named on
 drt-2's database, and none routed clean (eco-2 to eco-5 were stopped by
 hand after DRT-1231 stops on the same pin). pass-1's sign-off ran on drt-2's database at 078e41c.
 The hold figure of pass-1 is the sign-off's worst over both modes (in
 shift at SS); its functional hold is +1.0 ps at FF.
+
+eco-6 to eco-9 ran on copies of drt-2's database and were stopped by
+hand (fe7d8a2+ is fe7d8a2 with the placed ECO written, uncommitted;
+eco-8 and eco-9 ran on seven threads). eco-10 is the ECO of pass-2, in a
+clean clone whose stages before the ECO gave a finished route
+byte-identical to drt-2's; its slacks are OpenROAD's at both corners
+after extraction. pass-2's sign-off ran on eco-10's database at
+a2820f7; its functional hold is -7.1 ps at FF.

@@ -14,31 +14,31 @@ and 45,890 placed standard cells (55,868 with taps).
 ![Placed layout of tanaro_cls, units in colour, SRAMs dark grey (run pass-1, commit 812c321)](doc/images/placed.png)
 
 **Status: not signed off.** RTL freeze is declared (commit 812c321,
-outline fixed at 290.304 x 240.030 um). The first full pass, pass-1, ran
-`make signoff` from a clean checkout to GDS and the whole sign-off in
-both modes at SS, TT and FF (`runs/first_pass.rst`). Its ECO stage did
-not route clean, so pass-1 signs off the finished route. The verdict is
-SIGNOFF OPEN: 25 checks pass, and slack (one shift-mode hold miss),
-clocks (clock-pin slew at TT on three pins, port-register skew) and
-electrical (slew on the far `scan_en` loads) are open; these stand in
-`signoff/pending` with their figures, with the project's own checks
-that miss.
+outline fixed at 290.304 x 240.030 um). The second full pass, pass-2,
+ran `make signoff` from a clean checkout through the ECO stage, which
+now routes clean, and signed off the ECO result in both modes at SS, TT
+and FF (`runs/second_pass.rst`). The verdict is SIGNOFF OPEN, with 27 checks passing: only slack is
+open, with hold misses of -20.0 ps in the shift mode at `scan_in[11]`
+and -7.1 ps in the functional mode at FF on 7 endpoints. The clock-pin
+slew, port-register skew and `scan_en` slew misses of pass-1 are closed
+by the ECO. The open items stand in `signoff/pending` with their
+figures, with the project's own checks that miss.
 
 ## Targets and results
 
 Each figure names the run that made it and the commit it ran on. The run
-table and records are in `runs/`. Sign-off figures are from pass-1: the
-stages to the finished route at commit 812c321, the hand-off, views and
-sign-off at commit 078e41c (whose scripts for those stages are the
-same), and the sign-off repeated at commit 0d335f9 with the pending list
-reduced to the open items (signoff-2, SIGNOFF OPEN, the same figures).
+table and records are in `runs/`. Sign-off figures are from pass-2: the
+stages to the finished route (byte-identical to pass-1's, commit
+812c321's scripts), the ECO at commit 18a41f7, and the sign-off and own
+checks at commit a2820f7, whose changes since 18a41f7 are the pending
+list and records.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1111 ps, 5% OCV, 30 ps uncertainty | +45.9 ps (func SS) | pass-1, 812c321 | met |
-| Hold at FF and in shift | met, 8 ps uncertainty | +1.0 ps (func FF); -23.8 ps in shift at SS on one path, `scan_in[11]` to its first flop | pass-1, 812c321 | open |
-| Clock-pin slew at TT | at most 60 ps | 118.0 ps on 3 compare-register pins of one leaf | pass-1, 812c321 | open |
-| Port-register skew | within 5% of the period of the mean arrival | 68.4 ps after the mean at SS (limit 55.6 ps), 10 of 220 port registers | pass-1, 812c321 | open |
+| Core clock, setup at SS | 1111 ps, 5% OCV, 30 ps uncertainty | +46.0 ps (func SS) | pass-2, a2820f7 | met |
+| Hold at FF and in shift | met, 8 ps uncertainty | -7.1 ps (func FF, 7 endpoints); -20.0 ps in shift at SS on one path, `scan_in[11]` to its first flop | pass-2, a2820f7 | open |
+| Clock-pin slew at TT | at most 60 ps | within the limit at every clock pin (sign-off clocks check passes) | pass-2, a2820f7 | met |
+| Port-register skew | within 5% of the period of the mean arrival | within the limit for every port register (sign-off clocks check passes) | pass-2, a2820f7 | met |
 | Throughput | 750 keys per 1000 cycles (locked goal) | 1000 keys per 1000 cycles | bench workload, ca1d470 | met |
 | Latency | at most 24 cycles | 22 cycles | bench workload, ca1d470 | met |
 | Bench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 | 16 of 16 runs; 100% lines and branches; 30 of 30 and 19 of 20 caught | pass-1, 812c321 | met |
@@ -48,9 +48,9 @@ reduced to the open items (signoff-2, SIGNOFF OPEN, the same figures).
 | Reserved M7 tracks (deliverable 1) | tracks 0 to 3 of every 12 free | 0 block shapes on them in the final GDS | pass-1, 812c321 | met |
 | Track use M5 to M7 (deliverable 2) | table from the routed database | power 62.0% / 15.3% / 57.4% of M5 / M6 / M7, signal 4.3% / 9.3% / 0.6%, reserved 33.3% of M7 free | pass-1, 812c321 | met |
 | Vt mix | SLVT at most 25% of cells | 0% SLVT, 82.1% LVT, 17.9% RVT of 45,890 cells | pass-1, 812c321 | met |
-| Static IR drop | at most 3% per rail, strap-end feed | 2.29% VDD, 2.35% VSS (sign-off); the own IR record reads 12.3% on the same database, cause not found | pass-1, 812c321 | met by sign-off; own record open |
-| Power | measured on the bench workload | 127.7 mW at TT, 115.2 mW of it in the SRAMs | pass-1, 812c321 | measured |
-| DRC and LVS | no violation; every pin on its net | 0 DRC violations (258 rules); 0 shorts, 0 of 49,917 nets open | pass-1, 812c321 | met |
+| Static IR drop | at most 3% per rail, strap-end feed | 2.29% VDD, 2.35% VSS (sign-off); the own IR record disagrees, see open items | pass-2, a2820f7 | met by sign-off; own record open |
+| Power | measured on the bench workload | 127.7 mW at TT | pass-2, a2820f7 | measured |
+| DRC and LVS | no violation; every pin on its net | drc and lvs checks pass (0 violations) | pass-2, a2820f7 | met |
 
 The SRAM views are typical only, and their power is what their Liberty
 views and the specification's per-macro figures give, so every figure
@@ -104,27 +104,29 @@ stage runs again only when the content of its inputs changes.
 
 ## Open items
 
-- Signed off on the finished route, since the ECO stage did not route
-  clean: its detailed route stopped on SE pins without access point
-  (DRT-1231), and its full reroute ended with 10,116 violations (eco-1);
-  four more attempts (eco-2 to eco-5) stopped on the same pin. Until the ECO routes
-  clean, `make signoff` hands off the finished route (`HANDOFF_FROM`
-  defaults to `6_final`) and `make eco` runs the ECO stage on its own.
-  Cause and next fix are in `runs/first_pass.rst`.
-- Open sign-off checks, each in `signoff/pending` with its figure: slack
-  (one shift-mode hold path at `scan_in[11]`, -23.8 ps), clocks (3
-  register clock pins at 118 ps of slew at TT; port registers up to
-  68.4 ps after the mean), electrical (0.401 ns on 5 far `scan_en`
-  loads).
-- Own checks that miss: clock-report (trunk buffer inputs up to 189 ps
-  of slew at TT against its 60 ps at every pin and corner) and
-  ir-record, whose 12.3% disagrees with the sign-off's 2.35% on the same
-  database for a reason not yet found.
+- Slack: hold -20.0 ps in the shift mode at SS on `scan_in[11]` to its
+  first flop's SI (-13.0 ps TT, -7.5 ps FF on 8 endpoints), and -7.1 ps
+  in the functional mode at FF on 7 endpoints (worst
+  `u_subset0.u_compare.best_q[46]` to `u_merge.transfer_q[46]`). The
+  ECO's hold repair ran on the finished route's parasitics and did not
+  hold once its nets were routed, and its shift-mode view saw no
+  violation on the `scan_in[11]` path; a second ECO round has not run.
+- The ECO routes only with the nets around five known pins freed
+  (`flow/eco_stops.txt`); why the router finds no access point on them
+  (DRT-1231) is not found.
+- Own checks that miss: clock-report (trunk buffer inputs over its
+  60 ps at every pin and corner) and ir-record, which reads about five
+  times the sign-off's drop on the same database. With its metal
+  resistances scaled by 0.1 it read 1.42% on VDD on pass-1's database,
+  so the gap lies in the metal sheet resistance that the script takes
+  from the platform's RC table; it is not resolved.
 - 5,761 of the 6,828 hold cells added at the clock tree sit on scan
   paths between flops on different leaves.
 - The engine logic is not fenced, and placement gathers it below the
   node SRAM rows rather than in the channels between the mirrored pairs.
-- One control mutant survives: a return-buffer entry's clock-gate enable
-  held open, which only reloads unchanged data and so saves power alone.
+- One control mutant survives: entry 10's clock-gate enable of the
+  return buffer with its write term held at 1. No port-level test can
+  catch it (reasoning in the Tanaro-CLS Testbench document), and the
+  bench observes ports alone.
 - The locked planned size (`cells = 100000`) is twice the statement of
   work's 50,000 placed instances. It is listed as pending.
