@@ -71,7 +71,7 @@ The test command, which CI runs, is:
 It runs lock, design, bench, mutants and coverage through `signoff`, the
 flow through global placement with its log checks and the floorplan and
 scan check, and `signoff run --early` on the placed database. It takes
-about twelve minutes on eight threads (run at commit 566ed33 in a fresh clone with an empty environment).
+about ten minutes on eight threads (run at commit c5bca07 in a fresh clone with an empty environment).
 
 | Command | What it does |
 |---|---|
