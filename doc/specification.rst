@@ -29,8 +29,10 @@ uncertainty                     30 ps setup, 8 ps hold
 ring clock                      100 MHz, asynchronous to the core clock
 scan shift                      100 MHz on both clocks
 key latency                     at most 24 core cycles without contention
-throughput                      ``ENGINES_PER_SUBSET``/4 keys per cycle
-outline                         rectangle, 1.2:1, 50% starting utilization
+throughput                      1,000 keys per 1,000 core cycles (four engines)
+outline                         rectangle, 1.2:1, 50% starting utilization,
+                                fixed at 290.304 x 240.030 um (69,682 um2)
+size                            about 50,000 placed instances
 pin edges                       keys west, results east, ring north
 layers                          signals M2 to M7, no geometry above M7
 reserved tracks                 M7 tracks 0 to 3 of every 12
@@ -45,7 +47,16 @@ A 400G port carries at most 400e9 / ((64 + 20) x 8) = 595 M frames per
 second of 64-byte frames, counting preamble and inter-frame gap. The
 block accepts ``ENGINES_PER_SUBSET`` keys in every four core cycles, so
 it serves 900 M keys/s with four engines and 675 M keys/s with three.
-Both exceed the port's frame rate.
+Both exceed the port's frame rate. The block is built with four engines,
+so its target is one key in every core cycle.
+
+The block is planned at about 50,000 placed instances, taps and fill
+left out. ``ENGINES_PER_SUBSET`` is set from the trial synthesis to come
+nearest that size, and four engines came nearest. The sign-off limits
+carry a ceiling of 100,000 synthesized cells, twice the planned size,
+because synthesis settings alone move the count by half. The frozen
+netlist synthesizes to 33,882 cells, and pass-2 places 45,988 cells
+without taps and fill (55,966 with taps).
 
 Each engine holds its own copy of its subset's tree, so the node SRAM
 count is three times the engine count, and the block holds 12 node SRAMs

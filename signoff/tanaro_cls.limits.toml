@@ -4,6 +4,9 @@
 
 kind  = "block"
 kit   = "asap7"
+
+# A ceiling on synthesized cells, twice the planned 50,000 placed
+# instances, because synthesis settings alone move the count by half.
 cells = 100000
 
 [limits]
@@ -75,8 +78,17 @@ macro_mw.fakeram7_64x256 = 3.0
 
 [[goal]]
 figure = "bench_keys_per_kcycle"
-min    = 750
+min    = 1000
 
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 24
+
+# ------------------------------------------------------------------
+# Outline, fixed at RTL freeze (290.304 x 240.030 um)
+# ------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+min    = 69681
+max    = 69682
