@@ -33,6 +33,16 @@ set_load 4  [concat $key_outputs $result_outputs]
 set_load 10 [concat $ring_outputs $core_scan_outputs $ring_scan_outputs]
 
 # ------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------
+
+# Register clock pins are held to 60 ps at the typical corner. A clock
+# buffer's output transition is about 1.46 times longer at SS than at TT
+# for the same load, so every pin of the trees is held to 85 ps, which
+# binds at SS.
+set_max_transition -clock_path 85 [all_clocks]
+
+# ------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------
 

@@ -237,6 +237,31 @@ on M5 and M6 (M5.W.3, M6.W.3). The ring clock has a small tree of its own
 near the north edge. The SDC is read again after the tree, and setup and
 hold are repaired at SS and FF.
 
+The kit holds register clock pins to 60 ps of transition at the typical
+corner. The clock-path limit of the constraints is derived from it below.
+A clock buffer's output transition at equal load (the kit's tables at
+20 ps input and 46 fF) is 1.46 times longer at SS than at TT, and 0.77
+times as long at FF, so 60 ps at TT corresponds
+to about 87 ps at SS. The wire's share of a transition does not scale
+with the corner, so the limit is rounded down, and it applies at every
+pin of the trees, clock ports, buffers, clock gates and sinks alike.
+
+=======================================  ==========================
+Item                                     Value
+=======================================  ==========================
+register clock pins, kit, TT             60 ps
+BUFx12 output transition, SS / TT        55.8 / 38.3 ps = 1.46
+BUFx8 output transition, SS / TT         76.6 / 51.4 ps = 1.49
+clock-path limit, every pin and corner   85 ps (binds at SS)
+tree target at clock-tree build, SS      60 ps with the M5 estimate
+=======================================  ==========================
+
+The tree is built to 60 ps at SS on the M5 wire estimate, which leaves
+25 ps for the routed wires' length and layers. A net over the target
+first gets a larger driver (the clock gates come from synthesis as
+ICGx1), and a net whose driver is already the largest gets a repeater
+for its far loads.
+
 10. Libraries and Vt
 ====================
 

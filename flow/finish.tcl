@@ -92,6 +92,24 @@ foreach corner $analysis_corners {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
 report_clock_figures $report_dir/${final_stage}_clock_figures.rpt
+
+# Node-fetch loops, one per engine, since the engine logic is not fenced
+# and sits below the node SRAM rows
+set loop_report [open $report_dir/${final_stage}_loops.rpt w]
+puts $loop_report [format "%-28s %9s  %s" loop "setup ps" "endpoint"]
+foreach subset {0 1 2} {
+    for {set engine 0} {$engine < $::env(ENGINES_PER_SUBSET)} {incr engine} {
+        set cells [get_cells -regexp "u_subset${subset}\\.g_engine\\\[$engine\\\]\\.u_engine\\..*"]
+        set path [find_timing_paths -from $cells -to $cells -path_delay max -sort_by_slack]
+        if {![llength $path]} {
+            error "finish: no path inside engine $engine of subset $subset"
+        }
+        set endpoint [get_full_name [get_property [lindex $path 0] endpoint]]
+        puts $loop_report [format "%-28s %9.1f  %s" "subset $subset engine $engine" \
+            [get_property [lindex $path 0] slack] $endpoint]
+    }
+}
+close $loop_report
 report_vt_mix $report_dir/${final_stage}_vt_mix.rpt 1
 report_cell_usage -file $report_dir/${final_stage}_cells.rpt
 report_design_area
