@@ -36,12 +36,15 @@ foreach lef [concat [read_list $platform_dir/cells.lefs] [read_list $platform_di
 
 # Every stage names its corners in analysis_corners before sourcing this
 # file. The SRAMs have one typical view, copied for each corner by the
-# stack script, which carries the extra derate of the SDC.
+# stack script, which carries the extra derate of the SDC. The
+# sequential views are the stack script's copies, whose clock gates
+# pass the clock in the shift mode.
 proc corner_libraries {corner} {
     set libraries {}
     foreach flavor {LVT RVT SLVT} {
         foreach group {AO INVBUF OA SEQ SIMPLE} {
-            set found [lsort [glob -nocomplain $::kit_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_2*.lib*]]
+            set lib_dir [expr {$group eq "SEQ" ? "$::platform_dir/lib" : "$::kit_dir/lib/NLDM"}]
+            set found [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_2*.lib*]]
             if {![llength $found]} {
                 error "setup: no $group $flavor view at $corner"
             }

@@ -119,6 +119,35 @@ foreach macro {fakeram_256x64 fakeram7_64x256} {
 }
 
 # ------------------------------------------------------------------
+# Clock-gate timing views
+# ------------------------------------------------------------------
+
+# Each ICG's falling CLK to GCLK timing arc carries the condition
+# ENA + !ENA SE. With scan_en, and so SE, held at 1 in the shift mode,
+# OpenSTA then passes no clock edge through the gate, and every flop
+# behind a clock gate is unclocked there, so its shift hold is never
+# repaired. The
+# sequential views are copied without that condition, as the sign-off
+# reads them. The functional mode is unchanged, since there SE is 0 and
+# the arc is taken whenever ENA is high.
+foreach vt {LVT RVT SLVT} {
+    foreach corner {SS TT FF} {
+        set found [glob -nocomplain $kit_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
+        if {[llength $found] != 1} {
+            error "stack: no single SEQ $vt view at $corner"
+        }
+        set text [read_text [lindex $found 0]]
+        set gates [regexp -all {cell\s*\(ICG\w+\)} $text]
+        set dropped [regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+        if {$gates == 0 || $dropped != $gates} {
+            error "stack: [file tail [lindex $found 0]] has $gates clock gates and $dropped gated arcs"
+        }
+        write_text $out_dir/lib/[file tail [lindex $found 0]] $text
+        puts "stack: [file tail [lindex $found 0]], $dropped clock-gate arcs freed of SE"
+    }
+}
+
+# ------------------------------------------------------------------
 # Layer RC and routing tracks
 # ------------------------------------------------------------------
 
