@@ -6,12 +6,23 @@
 Tanaro-CLS Design Review
 =============================
 
-The plan was reviewed twice against the statement of work before design
-work, by readers who had no part in writing it and who worked concrete
-cases through it. Each finding below was shown by a failing case. The
-table gives the case, its severity, the fix now in the specification, and
-the test or run that covers it. A cover marked as pending has not run
-yet, and the project's pending list says so.
+The plan was reviewed twice against the statement of work, each time by
+readers who had no part in writing it and who worked concrete cases
+through it. The first review took the plan as first written. The second
+took the plan as fixed after the first, and its case S1 replaces the fix
+of R8. Each finding below was shown by a failing case. The tables give
+the case, its severity, the fix now in the specification, and the test
+or run that covers it.
+
+The repository's history records both reviews before the RTL. The fixes
+of both are already in the first commit of the Tanaro-CLS Interface
+Specification (commit 9a90e84): resets that enter and leave on their
+own clock's edges (S1), the ring master's rules (S2, S3) and the restart
+at ``sof`` after a ring reset (S5). These tables were committed with the
+reference model and the table compiler (commit ccbbba2). The RTL
+followed (commit 64cbb6a), and the trial synthesis, run synth-1, ran on
+it. The history does not show when each review was held within that
+span.
 
 1. First review
 ===============
@@ -67,7 +78,8 @@ The first review gave ten findings, of which five were serious.
      - serious
      - Default width with double spacing, or the width table's 0.12 um
        (M5) and 0.16 um (M6).
-     - sign-off ``drc`` on the first routed GDS (pending)
+     - sign-off ``drc`` on the routed GDS, no M5.W.3 or M6.W.3 marker
+       in the windows that the deck ran on (run pass-2)
    * - R6
      - With three engines, a node write placed in three consecutive
        slots could miss one engine copy.
@@ -100,13 +112,15 @@ The first review gave ten findings, of which five were serious.
      - The M7 strap clearance to the reserved tracks was misstated.
      - minor
      - The design specification gives the real figures.
-     - M5 to M7 track-use table (pending)
+     - M5 to M7 track-use table of the own checks (runs pass-1 and
+       pass-2)
 
 2. Second review
 ================
 
-The second review gave five further cases. Each held for the plan and was
-fixed in the specification before the affected RTL was written.
+The second review gave five further cases. Each held for the plan as
+fixed after the first review, and each was fixed in the specification
+before the affected RTL was written.
 
 .. list-table::
    :header-rows: 1

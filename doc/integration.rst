@@ -6,53 +6,490 @@
 Tanaro-CLS Integration Notes
 ================================
 
-These notes give what the chip must provide around each of the 32
-instances of Tanaro-CLS, and what it can rely on. The ports and their
-behaviour are in the Tanaro-CLS Interface Specification.
+Tanaro-CLS is the ingress ACL classifier of one 400G port, and the switch
+holds 32 identical instances of it, one per port. Each instance is the
+same hard block, ``tanaro_cls``, a flat layout of 290.304 x 240.030 um
+on ASAP7 with the seven-metal stack, which uses M1 to M7 and has no
+geometry above M7. The instances are joined by the table load ring and
+fed by the chip's M7 power grid at the ends of their M7 straps. These
+notes give what the chip must provide around each instance and what it
+can rely on. The behaviour at the ports is that of the Tanaro-CLS
+Interface Specification, and the internal design that of the Tanaro-CLS
+Design Specification.
 
-1. Placement and routing over the block
-=======================================
+Figures that come from a run name it in the table or its header. The
+tables whose header says so are generated from a run's database,
+views and sign-off (section 11), so they can be refreshed from a later
+run without editing.
 
-The block uses M2 to M7 and has no geometry above M7. On M7, tracks 0 to
-3 of every 12 (pitch 64 nm, track 0 at 16 nm from the block's lower-left
-corner) are left free for top-level routing over the block, and the
-abstract shows them free. Every other M7 track of the block can hold the
-block's power straps or signals.
-
-2. Power
+1. Block
 ========
 
-The block's M7 straps are 0.288 um wide, one in every 12-track period,
-VDD and VSS alternating, and run the full height of the block. The chip
-must join every one of them at the block's north and south edges with
-its own M7 grid, since the stack has no layer or via above M7 from which
-the block could be fed. The block's static drop of at most 3% per rail
-is signed off with these points as the only feed. At the chip level the
-drop of the chip's own grid up to the block's edges adds to it, and the
-chip must budget for both.
+The block is delivered as the views of section 9. Its outline and
+physical properties are listed below.
+
+==============================  ==============================================
+Item                            Value
+==============================  ==============================================
+outline                         290.304 x 240.030 um (69,682 um2), fixed
+layers                          M1 to M7, nothing above M7 and no V7
+signal pins                     245, on M4 (west, east) and M5 (north, south)
+supply pins                     ``VDD``, ``VSS``, each 186 M7 straps (section 6)
+macros inside                   12 ``fakeram_256x64``, 12 ``fakeram7_64x256``
+orientation on the chip         R0 only
+origin on the chip              x a multiple of 0.768 um, y a multiple of
+                                0.048 um from the chip's track origin
+==============================  ==============================================
+
+The block's tracks have the offsets of the stack (M7 at 16 nm, M4 and
+M5 at 12 nm from the lower-left corner), and the chip's must fall on
+them. The M7 tracks lie 16 nm from the block's west edge and 48 nm from
+its east edge, so a block flipped east to west (MY or R180) would put
+its M7 straps half a pitch off the chip's M7 tracks. Flipped north to
+south (MX), it would put its M4 pins 6 nm off the M4 tracks. The x step of 0.768 um, one
+12-track period, keeps the block's reserved M7 tracks (section 7) on
+tracks 0 to 3 of the chip's own periods.
+
+2. Pins
+=======
+
+2.1 Positions
+-------------
+
+Keys are on the west edge, results on the east edge, the ring with its
+clock and reset on the north edge, and the core clock, core reset and
+scan ports on the south edge. No pin is on M7. Each pin is a shape
+0.024 um wide and 0.084 um deep on the edge, centred on a track of its
+layer. The pins of each bus lie as follows, positions being along the
+edge from the outline's lower-left corner.
+
+.. include:: tables/pin_groups.rst
+
+Every pin with its centre is listed in appendix A.
+
+2.2 Budgets
+-----------
+
+The block is timed with the outside delays, drivers and loads below in
+both modes, from the constraints ``tanaro_cls_func.sdc``,
+``tanaro_cls_shift.sdc`` and ``tanaro_cls_common.sdc``. Each delay
+counts from the mean arrival of the port's clock at the block's
+registers (table in section 3.1), and covers everything outside the
+block, its wire included. The minimum of 0 ps means that the block
+meets hold on its own for data that changes no earlier than that mean
+arrival.
+
+===================  ===================================  ========  ===========  ===========  =========
+Interface            Ports                                Clock     Input (ps)   Output (ps)  Load (fF)
+===================  ===================================  ========  ===========  ===========  =========
+key                  ``key_valid``, ``key_data``,         core_clk  0 to 400     0 to 400     4
+                     ``key_ready``
+result               ``res_ready``, ``res_valid``,        core_clk  0 to 500     0 to 500     4
+                     ``res_data``
+ring                 ``ring_in_*``, ``ring_out_*``        ring_clk  0 to 4500    0 to 4500    10
+scan, chains 0-14    ``scan_in[14:0]``,                   core_clk  0 to 3000    0 to 3000    10
+                     ``scan_out[14:0]``
+scan, chain 15       ``scan_in[15]``, ``scan_out[15]``    ring_clk  0 to 3000    0 to 3000    10
+===================  ===================================  ========  ===========  ===========  =========
+
+Every input, clocks included, is taken as driven by a
+BUFx4_ASAP7_75t_L. ``scan_en`` is held by case analysis (0 in the
+functional mode, 1 in shift) and is not timed as a switching input. The
+reset inputs carry no budget, since each enters a two-flop synchronizer
+of its own domain. The block bounds its own wire from either reset pin
+to the first synchronizer stage at 1 ns, with no hold check. The scan
+budgets bind only in shift, because the functional mode takes
+``scan_in`` as constant 0.
+
+2.3 Port cells
+--------------
+
+Every signal port meets exactly one buffer inside the block, and each
+clock port two clock buffers. The cells on the port nets are listed
+below. The hold buffers on the inputs (HB4xp67) are the block's own hold
+repair against the 0 ps minimum of section 2.2.
+
+.. include:: tables/port_cells.rst
 
 3. Clocks and resets
 ====================
 
-``core_clk`` enters at the middle of the south edge, and ``ring_clk`` on
-the north edge. The clocks are asynchronous to each other. Both resets
-are asynchronous inputs, synchronized inside the block. Each must be held
-low for at least four cycles of its own clock with that clock running.
+3.1 Clocks
+----------
 
-4. Ring
-=======
+The two clocks are asynchronous to each other. ``core_clk`` enters on
+the south edge and ``ring_clk`` on the north edge, each into its own
+tree.
 
-The ring enters and leaves on the north edge. Each instance forwards
-each word one ``ring_clk`` cycle later and decrements the hop count of
-every header, so all 32 instances have the same layout and need no
-instance pins. The ring master must keep the rules of section 3.4 of the
-interface specification. The hop between two instances is a register to
-register path at 10 ns, with 4.5 ns allowed outside each block.
+==========  =========================  ==========  ================================
+Clock       Functional mode            Shift mode  Drives
+==========  =========================  ==========  ================================
+core_clk    1111 ps (900 MHz)          10 ns       every unit except the ring node
+ring_clk    10 ns (100 MHz)            10 ns       the ring node and the ring half of
+                                                   the table write port
+==========  =========================  ==========  ================================
+
+Both clocks carry 30 ps setup and 8 ps hold uncertainty in the block's
+timing. The port budgets of section 2.2 count from the mean clock
+arrival at the block's registers. The sign-off measured that mean, and
+the largest offset from it of any register on a port path, in the
+functional mode as below.
+
+.. include:: tables/clock_arrival.rst
+
+The Liberty models (section 8) give the insertion delay of each clock
+as its clock tree path. The chip's clock tree should take the block's
+clock pins as sinks with that delay, so that the registers on the other
+side of the key, result and ring ports are clocked close to the block's
+mean arrival, as the budgets assume.
+
+3.2 Resets
+----------
+
+``core_rst_n`` and ``ring_rst_n`` are active low and asynchronous. Each
+passes through a two-flop synchronizer in its own domain, so the reset
+is asserted and released on that domain's clock edges, and the chip can
+drive it from any clock domain or none. What each reset does alone is
+given below. Both together act as each alone, in any order and at any
+time, including every cycle of a table write's passage between the
+clocks.
+
+============  ===========================  ===============================================  ===============================================
+Reset         Minimum length               Effect when asserted alone                       First access after it ends
+============  ===========================  ===============================================  ===============================================
+core_rst_n    4 core_clk cycles, with      keys accepted and not yet returned are           the reset ends on the second rising edge at
+              core_clk running             discarded; ``key_ready`` and ``res_valid`` are   which ``core_rst_n`` is high, and ``key_ready``
+                                           low after the third rising edge at which         can rise from the edge after that; the first
+                                           ``core_rst_n`` is low; the tables and the ring   result offered is that of the first key
+                                           are left as they are, and a table write that     accepted after the reset
+                                           the core had copied is done again after it
+ring_rst_n    4 ring_clk cycles, with      ``ring_out_valid`` is low after the third        the instance forwards and decodes again from
+              ring_clk running             rising edge at which ``ring_rst_n`` is low;      the first word with ``sof`` after the reset;
+                                           words that arrive are dropped; the frame         the first frame addressed to it is taken, and
+                                           assembly and write payload registers are         the master must resend the last frame that
+                                           cleared; the core, the tables and a write the    returned TAKEN before any new one
+                                           core had copied are left as they are
+============  ===========================  ===============================================  ===============================================
+
+A transfer can still complete at the first two rising edges after a
+reset input falls, and the Tanaro-CLS Interface Specification, section
+5, gives the outcome in each case. Frames addressed to an instance whose
+core is in reset are still taken while the frame assembly register is
+free, and written when the core leaves reset. Table contents are kept
+through both resets and are undefined after power-up.
+
+4. Table load ring
+==================
+
+4.1 Hookup
+----------
+
+The ring is a daisy chain of the 32 instances. The ring master drives
+``ring_in_valid``, ``ring_in_sof`` and ``ring_in_data`` of the first
+instance, each instance's ``ring_out_*`` drives the ``ring_in_*`` of the
+next, and the last instance's ``ring_out_*`` returns to the master. All
+32 instances run on one ``ring_clk`` at 100 MHz. The instances have no
+address pins. A frame for the instance ``h`` places down the ring (0 for
+the first) is sent with hop count ``h``, and every instance decrements
+the hop count of each header that it forwards.
+
+4.2 Hop delay
+-------------
+
+Every instance forwards each ring word one ``ring_clk`` cycle after it
+arrives, through one register stage, so a word returns to the master 32
+ring cycles after it was sent, plus one cycle for each register stage
+that the chip puts in the ring. The ring carries ``valid`` with every
+word, so such stages only add latency. The master's time-out for a
+frame must cover the frame's length (7 words for a node write, 19 for a
+rule write), the 32 hops and the chip's stages.
+
+4.3 Ring master rules
+---------------------
+
+The block cannot push back on the ring and keeps no history, so the
+ring master must keep the rules of the Tanaro-CLS Interface
+Specification, section 3.4. In short:
+
+- It has at most one write outstanding per instance. The next write
+  frame to an instance is sent only after the previous one has returned
+  TAKEN, and until then only that frame is resent, whenever it returns
+  BUSY or NONE or does not return.
+- After every ring reset of an instance, it resends the last frame that
+  the instance returned TAKEN, before any new frame for it.
+- To change a tree, it writes the new subtree at free addresses first
+  and the parent node last.
+
+Frames addressed to one instance and started at least 48 ``ring_clk``
+cycles apart are never returned BUSY while that instance's core has
+been out of reset for at least 48 cycles. A key accepted more than 64
+``ring_clk`` cycles after a TAKEN status word left the instance sees the
+new table content.
+
+4.4 Timing between neighbours
+-----------------------------
+
+Each block allows 4.5 ns outside itself on ``ring_in_*`` and on
+``ring_out_*`` (section 2.2), a budget for the block on its own.
+Between two neighbours the chip has the ring period less the
+sender's clock to output and the receiver's setup, as the Liberty
+models give them, for its wire and for the ``ring_clk`` skew between the
+two pins. The figures below are at the 10 fF load of section 2.2 and
+relative to the blocks' ``ring_clk`` pins, all in ps. A skew counts
+against setup when the sender's clock is late, and against hold when
+the receiver's clock is late.
+
+.. include:: tables/ring_hop.rst
+
+The setup room is most of the ring period, so the ring wire between
+neighbours can be long and buffered freely. The hold room is the
+largest ``ring_clk`` skew, less the least wire delay, that the hop
+tolerates at each corner.
 
 5. Scan
 =======
 
-In the shift mode ``scan_en`` is high and both clocks run at 10 ns.
-Chains 0 to 14 are on ``core_clk`` and chain 15 on ``ring_clk``. The
-chain outputs are gated with ``scan_en``, so ``scan_out`` is 0 in
-operation.
+The block has full scan, with 16 chains. Every flip-flop is on a chain
+except the four flip-flops of the two reset synchronizers. Chains 0 to
+14 hold the ``core_clk`` flip-flops and chain 15 the ``ring_clk``
+flip-flops, so no chain crosses clocks and no lockup latch is needed.
+The kit's scan flip-flop drives the next stage from its inverting
+output, so a chain with an odd number of flip-flops inverts its data.
+The chains, their lengths and their ports are listed below.
+
+.. include:: tables/scan_chains.rst
+
+In shift, ``scan_en`` is high and both clocks run at 10 ns, with the
+scan budgets of section 2.2. Each ``scan_in`` bit shifts through its
+chain to the ``scan_out`` bit of the same number. Outside shift the chip
+must hold ``scan_en`` low and ``scan_in`` low. ``scan_out`` is gated by
+``scan_en`` inside the block, so it is 0 in operation, and the chip can
+leave it unconnected or join it to its own scan network. ``scan_en`` is
+timed in neither mode as a switching signal, so the chip should change
+it only while both clocks are stopped. Capture with ``scan_en`` low is
+timed by the functional mode.
+
+6. Power
+========
+
+6.1 Feed
+--------
+
+The block's supply reaches it only at the north and south ends of its
+M7 straps, because the stack has no layer or via above M7. The straps
+are 0.288 um wide, VDD and VSS alternating, centred on track 7 of their
+12-track period, and run the full height of the block. The chip's M7
+grid must join every strap end at both edges, on the same x and at
+least at the strap's width. The strap centres are listed below, with
+``n`` from 0 to 185 for each net.
+
+==========  ==========================  ==================  ============
+Net         Strap centre x (um)         Ends per edge       Feed points
+==========  ==========================  ==================  ============
+``VDD``     3.536 + 1.536 ``n``         186                 372
+``VSS``     2.768 + 1.536 ``n``         186                 372
+==========  ==========================  ==================  ============
+
+The abstract shows each strap as a shape of the ``VDD`` or ``VSS`` pin on
+M7, with a 0.032 um pin shape at each end on the outline. The feed points
+of the sign-off's IR check are the same strap ends (``[power]`` of
+``signoff/tanaro_cls.sources.toml``, 0.144 um inside each edge).
+
+6.2 Current at the feed points
+------------------------------
+
+The sign-off's static IR analysis fed each rail at all 372 of its strap
+ends at one ideal voltage, with the power of the bench's workload run
+(one key per cycle, results always taken) at TT. The current into each
+strap end was read from the analysis's own current file, at the M7
+segment that meets the end.
+
+.. include:: tables/feed_current.rst
+
+The chip's grid carries these currents to the block's edges, and its
+drop there adds to the block's own. The second table gives the block's
+share of a 3% budget per rail at 0.70 V. If the chip holds the sum of
+both levels to 3%, its grid may drop no more than the last column up to
+every strap end. The block's analysis assumed that every end sits at the
+same voltage, so a grid that drops unevenly along an edge moves current
+between straps, and the block's drop with it.
+
+The SRAM power in these figures is what the SRAMs' Liberty views give on
+the workload plus the specification's 1.5 mW per node SRAM and 3 mW per
+rule SRAM, so the currents and the drop are estimates. The analysis ran
+at TT only.
+
+7. Reserved M7 tracks
+=====================
+
+M7 is vertical with a 64 nm pitch, and its track 0 lies 16 nm from the
+block's lower-left corner. Tracks 0 to 3 of every 12 are reserved for
+the chip's routing over the block, 1,512 tracks in 378 bands. Band
+``k`` holds the wires of tracks ``12k`` to ``12k + 3``, from x =
+0.768 ``k`` to 0.768 ``k`` + 0.224 um. No block shape (wire, via, pin,
+strap or abstract obstruction) comes within the M7 spacing of 0.032 um
+of these wires. The rest of each period belongs to the block. Its power
+strap covers tracks 5 to 9 and blocks tracks 4 and 10, and track 11 can
+hold the block's own M7 signal wires.
+
+The abstract shows the reserved tracks free. On M1 to M6 and the Vt
+implant layers it blocks the whole outline. On M7 it gives only the block's own shapes (the strap
+pins and the M7 signal wires as obstructions), and none of them covers a
+reserved band, which ``flow/views.tcl`` checks when it writes the
+abstract. The project's own layer check found no shape on a reserved
+track and none above M7 in the final GDS (run pass-2).
+
+8. Timing models
+================
+
+8.1 Use
+-------
+
+The block has one Liberty model per corner. Each was written in the
+functional mode, from the block's routed database and its extracted
+parasitics, in an OpenROAD session of its own. They are to be used as
+below.
+
+==========================  ==================================  ======================================
+Check                       Model                               Conditions
+==========================  ==================================  ======================================
+setup                       ``tanaro_cls_SS.lib``               SS, 0.63 V, 100 C
+hold                        ``tanaro_cls_FF.lib`` and           FF, 0.77 V, 0 C, and SS
+                            ``tanaro_cls_SS.lib``
+power, typical timing       ``tanaro_cls_TT.lib``               TT, 0.70 V, 25 C
+==========================  ==================================  ======================================
+
+The arcs are relative to the block's clock pins and include the block's
+clock insertion delay, so an input's setup can be negative and its hold
+large. The models were written from a copy of the SDC without the
+input driving cells, so the chip's own drivers apply. They hold no
+shift-mode arcs, so the scan ports have pin capacitance and no timing in
+them (the last row of the table below). Shift timing at the chip level
+comes from the scan budgets of section 2.2, or from the netlist with its
+SPEF.
+
+8.2 Port arcs
+-------------
+
+The port arcs of the models are summarized below, worst over the bits of
+each interface and over rise and fall. Clock to output is read at the
+loads of section 2.2.
+
+.. include:: tables/model_arcs.rst
+
+8.3 Typical-only SRAM views
+---------------------------
+
+Both SRAMs ship with one typical Liberty view, which the flow copies for
+every corner and times with a 10% derate in place of the 5% on every
+other cell and net. No port path passes through an SRAM pin (OpenSTA
+found no path from an input port through an SRAM pin and none from an
+SRAM pin to an output port, on the hand-off database of run pass-2), so
+the port arcs above do not rest on the SRAM views. What does rest on
+them is the block's internal timing, which the sign-off marks as an
+estimate for every path that touches an SRAM, and the SRAM power behind
+the currents and drop of section 6.
+
+9. Deliverables
+===============
+
+``make views`` writes the hand-off views from the hand-off database
+(``final/``, the ECO result) into the run folder's ``views/``. It runs
+``flow/views.tcl`` once for the abstract and the copies, and once for
+each Liberty model. The files are listed below.
+
+==========================================  ========================================================
+File in ``views/``                          Content
+==========================================  ========================================================
+``tanaro_cls.gds``                          layout, copy of the hand-off GDS
+``tanaro_cls.lef``                          abstract with the reserved M7 tracks free (section 7)
+``tanaro_cls.v``                            netlist with the physical cells (taps, fill and decap),
+                                            without supply pins
+``tanaro_cls.spef``                         parasitics extracted from the hand-off database
+``tanaro_cls_SS.lib``                       timing model at SS, functional mode (section 8)
+``tanaro_cls_TT.lib``                       timing model at TT, functional mode
+``tanaro_cls_FF.lib``                       timing model at FF, functional mode
+``tanaro_cls_func.sdc``                     copy of the functional-mode constraints
+``tanaro_cls_shift.sdc``                    copy of the shift-mode constraints
+``tanaro_cls_common.sdc``                   copy of the constraints that both modes read
+``model_sdc_SS/``                           the constraints without driving cells, from which the
+                                            SS model was written (likewise ``model_sdc_TT/``,
+                                            ``model_sdc_FF/``)
+==========================================  ========================================================
+
+The seven-metal stack is derived from the installed kit by
+``flow/stack.tcl``, which writes the technology LEF, RC settings,
+extraction rules and KLayout layer map of the stack into the build
+folder. The copied constraints are not stand-alone, because they source
+the sign-off's port-budget script and take the mean clock arrival from
+the loaded database. The stream layer map (``7_eco_stream.lyt``) and
+the netlist with supply pins (``7_eco_pg.v``) are written into the run
+folder, not into ``views/``.
+
+10. Known limits and open items
+===============================
+
+The block is not signed off. Run pass-2 gave SIGNOFF OPEN, with slack
+the only open check of the sign-off. The open items of the pending list
+are the following.
+
+=================  ==============================================================================
+Item               State (run pass-2)
+=================  ==============================================================================
+slack              hold -20.0 ps in shift at SS (-13.0 ps TT, -7.5 ps FF on 8 endpoints), from
+                   ``scan_in[11]`` to the SI pin of its first flip-flop, so a minimum outside
+                   delay of 20.1 ps on ``scan_in[11]`` would cover that path at SS; functional
+                   hold -7.1 ps at FF on 7 endpoints inside the block, worst
+                   ``u_subset0.u_compare.best_q[46]`` to ``u_merge.transfer_q[46]``; setup met
+                   with +46.0 ps at SS
+clock_report       the project's own check reads clock-tree pin slew up to 197.0 ps at func SS on
+                   213 trunk and leaf buffer inputs, against 60 ps at every pin and corner; it
+                   ran at func SS only
+ir_record          the project's own IR record reads 12.25% VDD and 12.33% VSS with the
+                   strap-end feed, against the sign-off's 2.29% and 2.35%; the gap lies in the
+                   metal sheet resistance that the script takes and is not resolved
+=================  ==============================================================================
+
+The chip should also know the limits below.
+
+- The IR figures of section 6 are the sign-off's, and the project's own
+  IR record disagrees with them (item ir_record above). Until that is
+  settled, the chip's grid budget rests on the sign-off's analysis
+  alone.
+- The sign-off's DRC ran its deck on 150 of the die's 750 windows, with
+  the SRAMs as black boxes taken as their LEF pins. The kit has no LVS
+  deck, so LVS traced the GDS's metal and vias to the cells' pins and
+  extracted no device. The kit has no antenna rules.
+- Equivalence with the synthesized netlist was proved with ``scan_en``
+  at 0 only, and ``scan_out`` was not compared.
+- One set of RC rules serves every corner, so the slow and fast
+  corners differ in their cells alone.
+- The ECO result routes only with the nets around five known pins freed
+  before routing (``flow/eco_stops.txt``). Why the router found no
+  access point on them is not known.
+
+11. Generated tables
+====================
+
+The tables included from ``doc/tables/`` are written by
+``doc/scripts/integration_tables.py`` from the run's abstract, netlist,
+Liberty models and chain list, the sign-off's report and IR files, and
+the feed points and limits in ``signoff/``. After a run they are
+refreshed from the project's root with the run's name:
+
+::
+
+    python3 doc/scripts/integration_tables.py --run NAME
+
+Its defaults read ``build/tanaro_cls/views``,
+``build/tanaro_cls/scan_chains.txt`` and ``build/signoff/tanaro_cls``.
+The script stops with a message when a file, a pin, an arc, a feed point
+or a figure that it needs is missing.
+
+Appendix A. Pin list
+====================
+
+Every signal pin is listed below with the centre of its shape, by edge
+and then along the edge.
+
+.. include:: tables/pin_list.rst
