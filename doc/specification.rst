@@ -175,7 +175,8 @@ rows.
 --------
 
 Keys are on the west edge, results on the east, and the ring and its
-clock and reset on the north edge over the band 0 gap (x about 104 um).
+clock and reset on the north edge over the band 0 gap (x from 137 to
+145 um in pass-2).
 The core clock and reset enter at the middle of the south edge, next to
 the scan ports. Pins are on M4 and M5, never on M7.
 
@@ -217,12 +218,57 @@ M2     rails     row pitch                  two via columns to M5 per strap
 
 There is no metal above M7 and no via from a bump pad to M7, so the
 chip's M7 grid reaches the block only at the north and south ends of the
-block's M7 straps. Those ends are the signed-off feed. The static drop
-is estimated at floorplan with the SRAM power of the statement of work
-and an estimate of the cells' power, and is held to 3% per rail with this
-feed. A feed from supply bumps on a 50 um array is reported beside it for
-comparison only. The sizing and its figures are in the run record on the
-power grid.
+block's M7 straps. Those ends are the signed-off feed, and the static
+drop is held to the specification's 3% per rail with it. A feed from
+supply bumps on a 50 um array is reported beside it for comparison only.
+The grid was sized at floorplan, as the run record on the power grid
+describes.
+
+8.1 Static drop
+---------------
+
+The drop of one rail is derived here from the kit's RC table, which
+gives the resistance per micron of a minimum-width wire, so that a
+square is that figure times the minimum width. The load is the power of
+sign-off run pass-2, 127.7 mW at TT and 0.70 V, which holds the
+specification's SRAM power on top of each macro's own Liberty power.
+
+=================================================  =====================
+Item                                               Value
+=================================================  =====================
+M7 sheet resistance (12.53 ohm/um at 0.032 um)     0.401 ohm/sq
+M5 sheet resistance (19.30 ohm/um at 0.024 um)     0.463 ohm/sq
+M7, 186 straps of 0.288 um per net                 7.49 mohm/um
+M5, 132 straps of 0.600 um per net                 5.85 mohm/um
+M5 and M7 in parallel                              3.28 mohm/um
+current per rail                                   182.4 mA
+uniform load, both ends fed                        18.0 mV (2.57%)
+with M7 alone at the ends and the M6 vias          20.0 mV (2.85%)
+with the load placed by height                     18.5 mV (2.65%)
+with each SRAM row as an ideal bridge              12.8 mV (1.83%)
+via stacks to the rails                            below 0.1 mV
+sign-off, run pass-2, VDD and VSS                  16.0 and 16.4 mV
+                                                   (2.29% and 2.35%)
+=================================================  =====================
+
+A rail fed at both ends under a uniform load drops I r L / 8 at its
+middle, with L = 240.03 um. The M5 straps cross every SRAM, so the macros
+do not cut M5. The straps stop 2.5 um from the south edge and 3.4 um
+from the north edge, and the outermost M6 straps lie 3.1 and 4.8 um from
+the edges, so M7 alone carries each end's current that far. The M6
+straps join M7 to M5 every 5.4 um through 186 V6 stacks of 2.05 ohm and
+132 V5 arrays of 1.18 ohm per strap. The load by height is the sign-off's
+instance power (41.0, 44.3 and 42.4 mW in the south, middle and north
+thirds), solved as a ladder of the two strap layers in 0.25 um steps.
+The via stacks to the rails carry about 0.6 uA each (29,812 stacks of
+23 ohm per net) and those under the SRAMs about 12 uA each (673 ten-cut
+V4 arrays per macro).
+
+The solver joins every supply pin of an SRAM in one node, so each SRAM
+bridges the grid over its height of 42 to 47 um. The sign-off's figure
+therefore lies between the ladder with and without ideal bridges. The
+SRAM abstract has no supply grid of its own, so every figure here is an
+estimate.
 
 9. Clock tree
 =============
