@@ -28,12 +28,9 @@ ENGINES_PER_SUBSET ?= 4
 PYTHON_EXE         ?= python3
 FLOW_HOME          ?= /opt/orfs/flow
 
-# Workload activity for the IR record (.vcd or .saif) or an instance power
-# table, by default the sign-off's own. Without either the cell power is
-# an estimate.
-IR_ACTIVITY        ?=
-IR_SCOPE           ?=
-IR_POWER_TABLE     ?= $(wildcard build/signoff/tanaro_cls/power/instances.tsv)
+# The IR record takes the workload's power from the sign-off's instance
+# power table, so it runs after the sign-off.
+IR_POWER_TABLE     ?= build/signoff/tanaro_cls/power/instances.tsv
 IR_SIGNED_OFF      ?= ends
 
 CHECK_OPENROAD     := openroad -no_init -no_splash -exit -threads $(THREADS)
@@ -46,19 +43,35 @@ OWN_CHECKS         := check-layers track-use vt-mix utilization clock-report ir-
 
 export FLOW_HOME
 
-.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(CLOCK_TARGETS) $(addsuffix -bad,$(OWN_CHECKS))
+.PHONY: own-checks own-checks-bad track-use-doc $(OWN_CHECKS) $(CLOCK_TARGETS) $(addsuffix -bad,$(OWN_CHECKS))
 
-# Each check on its bad input, which must make it fail. The summary
-# names each; a bad input that passes is a FAIL of this target.
+# Each check on its bad input, which must make it fail, and fail for its
+# own reason: the log must hold the line below. A bad input that passes,
+# or fails for another reason (a missing file, a crash), is a FAIL of
+# this target. The summary names each with its line.
+BAD_REASON_check-layers := ^check-layers-bad: every bad case failed
+BAD_REASON_track-use    := ^track_use: [0-9]+ M7 (signal|power) shapes on reserved M7 tracks
+BAD_REASON_vt-mix       := ^vt_mix: FAIL: SLVT
+BAD_REASON_utilization  := ^utilization: FAIL: die aspect
+BAD_REASON_clock-report := ^clock_report: FAIL: mode .*: [0-9]+ [a-z_]+ pins over
+BAD_REASON_ir-record    := ^ir_record: FAIL: .* drops
+BAD_REASON_xcheck       := ^XCHECK FAIL: [0-9]+ checks found an unknown control output
+BAD_REASON_scan-shift   := ^SCAN FAIL: [0-9]+ mismatches
+
+BAD_TWIN = log=$(REPORTS_DIR)/$$check-bad.log; \
+    if $(MAKE) --no-print-directory -f $(CHECKS_MK) $$check-bad > $$log 2>&1; then \
+        result="FAIL (bad input passed): $$(tail -1 $$log | cut -c1-100)"; status=1; \
+    elif line=$$(grep -E -m1 "$$reason" $$log); then \
+        result="failed as it must: $$(echo "$$line" | cut -c1-180)"; \
+    else \
+        result="FAIL (failed, not for its reason): $$(grep -h -i -E 'error|fail' $$log | grep -v '^make' | tail -1 | cut -c1-100)"; status=1; \
+    fi; \
+    summary="$$summary$$(printf '%-14s %s' $$check "$$result")|";
+
 own-checks-bad:
 	@mkdir -p $(REPORTS_DIR)
 	@status=0; summary=""; \
-	for check in $(OWN_CHECKS); do \
-	    if $(MAKE) --no-print-directory -f $(CHECKS_MK) $$check-bad > $(REPORTS_DIR)/$$check-bad.log 2>&1; then \
-	        result="FAIL (bad input passed)"; status=1; \
-	    else result="failed as it must: $$(grep -h -i -E 'fail|error|miss' $(REPORTS_DIR)/$$check-bad.log | grep -v '^make' | tail -1 | cut -c1-100)"; fi; \
-	    summary="$$summary$$(printf '%-14s %s' $$check "$$result")|"; \
-	done; \
+	$(foreach check,$(OWN_CHECKS),check=$(check); reason='$(BAD_REASON_$(check))'; $(BAD_TWIN)) \
 	printf '\nown-checks-bad:\n'; printf '%s' "$$summary" | tr '|' '\n'; \
 	exit $$status
 
@@ -76,19 +89,53 @@ own-checks:
 # Layout checks
 # ------------------------------------------------------------------
 
+# The GDS is streamed with the seven-metal layer map, and the kit's map
+# gives the numbers of the removed layers.
+PLATFORM7_DIR      ?= build/platform7
+STREAM_LYT         ?= $(PLATFORM7_DIR)/asap7_7m.lyt
+TECH_LEF           ?= $(PLATFORM7_DIR)/tech7.lef
+LAYER_CHECK        := $(PYTHON_EXE) signoff/scripts/check_layers.py --lyt $(STREAM_LYT) --lef $(TECH_LEF)
+LAYER_CASES        := above reserved
+
 check-layers:
 	@mkdir -p $(REPORTS_DIR)
-	set -o pipefail; $(PYTHON_EXE) signoff/scripts/check_layers.py $(FINAL_GDS) --top $(GDS_TOP) | tee $(REPORTS_DIR)/check_layers.log
+	set -o pipefail; $(LAYER_CHECK) $(FINAL_GDS) --top $(GDS_TOP) | tee $(REPORTS_DIR)/check_layers.log
 
+# Each bad case must fail on its own, with exit code 1 and its own count
+# line. If one does not, the target passes, so that own-checks-bad
+# reports it.
 check-layers-bad:
 	@mkdir -p $(CASES_DIR)
 	$(PYTHON_EXE) tests/cases/checks/layers_case.py $(CASES_DIR)
-	$(PYTHON_EXE) signoff/scripts/check_layers.py $(CASES_DIR)/layers_clean.gds
-	$(PYTHON_EXE) signoff/scripts/check_layers.py $(CASES_DIR)/layers_bad.gds
+	$(LAYER_CHECK) $(CASES_DIR)/layers_clean.gds
+	@failed=""; missed=""; \
+	for case in $(LAYER_CASES); do \
+	    $(LAYER_CHECK) $(CASES_DIR)/layers_$$case.gds > $(CASES_DIR)/layers_$$case.log 2>&1; code=$$?; \
+	    cat $(CASES_DIR)/layers_$$case.log; \
+	    case $$case in above) expected='1 above M7, 0 on' ;; reserved) expected='0 above M7, 1 on' ;; esac; \
+	    counts=$$(grep -E -m1 '^check_layers: [0-9]+ shapes above M7' $(CASES_DIR)/layers_$$case.log | sed 's/^check_layers: //; s/ shapes//g'); \
+	    if [ $$code -eq 1 ] && echo "$$counts" | grep -q "^$$expected"; then \
+	        failed="$$failed, layers_$$case ($$counts)"; \
+	    else \
+	        missed="$$missed, layers_$$case (exit $$code: $$(tail -1 $(CASES_DIR)/layers_$$case.log))"; \
+	    fi; \
+	done; \
+	if [ -n "$$missed" ]; then echo "check-layers-bad: not every bad case failed as it must: $${missed#, }"; exit 0; fi; \
+	echo "check-layers-bad: every bad case failed: $${failed#, }"; \
+	exit 1
 
 track-use:
 	@mkdir -p $(REPORTS_DIR)
 	set -o pipefail; ODB=$(FINAL_ODB) $(CHECK_OPENROAD) signoff/scripts/track_use.tcl | tee $(REPORTS_DIR)/track_use.log
+
+# The generated table of the documents, from the database of the run
+# that TRACK_USE_RUN names.
+TRACK_USE_DOC      ?= doc/track_use.rst
+TRACK_USE_RUN      ?=
+
+track-use-doc:
+	@[ -n "$(TRACK_USE_RUN)" ] || { echo "track-use-doc: ERROR: set TRACK_USE_RUN to the run that made $(FINAL_ODB)"; exit 2; }
+	ODB=$(FINAL_ODB) DOC=$(TRACK_USE_DOC) RUN=$(TRACK_USE_RUN) $(CHECK_OPENROAD) signoff/scripts/track_use.tcl
 
 track-use-bad:
 	@mkdir -p $(CASES_DIR)
@@ -117,7 +164,20 @@ utilization-bad:
 # Clock tree, one session for each mode and corner
 # ------------------------------------------------------------------
 
-clock-report: $(CLOCK_TARGETS)
+# Every mode and corner runs, even after one fails, and the summary
+# names each with its reasons.
+clock-report:
+	@status=0; summary=""; \
+	for target in $(CLOCK_TARGETS); do \
+	    rm -f $(REPORTS_DIR)/clock_report_$${target#clock-report-}.log; \
+	    if $(MAKE) --no-print-directory -f $(CHECKS_MK) $$target; then result=pass; else result=FAIL; status=1; fi; \
+	    summary="$$summary$$(printf '%-24s %s' $$target $$result)|"; \
+	    reasons=$$(grep -h -E '^clock_report: (FAIL|ERROR)' $(REPORTS_DIR)/clock_report_$${target#clock-report-}.log 2>/dev/null | sed 's/^clock_report: /    /'); \
+	    if [ $$result = FAIL ] && [ -z "$$reasons" ]; then reasons="    no report: see the make output above"; fi; \
+	    [ -n "$$reasons" ] && summary="$$summary$$(printf '%s' "$$reasons" | tr '\n' '|')|"; \
+	done; \
+	printf '\nclock-report:\n'; printf '%s' "$$summary" | tr '|' '\n'; \
+	exit $$status
 
 $(CLOCK_TARGETS): clock-report-%:
 	@mkdir -p $(REPORTS_DIR)
@@ -125,25 +185,26 @@ $(CLOCK_TARGETS): clock-report-%:
 	mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
 	sdc=$$([ $$mode = func ] && echo $(FUNC_SDC) || echo $(SHIFT_SDC)); \
 	ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) SDC=$$sdc MODE=$$mode CORNER=$$corner OUT_DIR=$(CHECKS_DIR)/clock \
-	    $(CHECK_OPENROAD) signoff/scripts/clock_report.tcl | tee $(REPORTS_DIR)/clock_report_$*.log
+	    SEQ_LIB_DIR=$(PLATFORM7_DIR)/lib $(CHECK_OPENROAD) signoff/scripts/clock_report.tcl | tee $(REPORTS_DIR)/clock_report_$*.log
 
 clock-report-bad:
 	BASE_SDC=$(FUNC_SDC) ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) SDC=tests/cases/checks/clock_tight.sdc MODE=func CORNER=tt \
-	    $(CHECK_OPENROAD) signoff/scripts/clock_report.tcl
+	    SEQ_LIB_DIR=$(PLATFORM7_DIR)/lib $(CHECK_OPENROAD) signoff/scripts/clock_report.tcl
 
 # ------------------------------------------------------------------
 # Static IR drop
 # ------------------------------------------------------------------
 
-IR_ENV = ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) SDC=$(FUNC_SDC) LIMITS=$(LIMITS) SIGNED_OFF=$(IR_SIGNED_OFF) \
-         ACTIVITY=$(IR_ACTIVITY) ACTIVITY_SCOPE=$(IR_SCOPE) POWER_TABLE=$(IR_POWER_TABLE) OUT_DIR=$(CHECKS_DIR)/ir
+IR_ENV = ODB=$(FINAL_ODB) POWER_TABLE=$(IR_POWER_TABLE) LIMITS=$(LIMITS) SIGNED_OFF=$(IR_SIGNED_OFF) \
+         OUT_DIR=$(CHECKS_DIR)/ir
 
 ir-record:
 	@mkdir -p $(REPORTS_DIR)
 	set -o pipefail; $(IR_ENV) $(CHECK_OPENROAD) signoff/scripts/ir_record.tcl | tee $(REPORTS_DIR)/ir_record.log
 
+# Every load doubled, which takes the drop over the limit
 ir-record-bad:
-	$(IR_ENV) SRAM_SCALE=20 $(CHECK_OPENROAD) signoff/scripts/ir_record.tcl
+	$(IR_ENV) LOAD_SCALE=2 $(CHECK_OPENROAD) signoff/scripts/ir_record.tcl
 
 # ------------------------------------------------------------------
 # Simulations

@@ -2,10 +2,13 @@
 # ------------------------------------------------------------------
 # check_layers.py : no metal above M7, reserved M7 tracks free
 # ------------------------------------------------------------------
-"""Usage: $PYTHON_EXE check_layers.py GDS [--top CELL] [--lyt FILE] [--lef FILE]
+"""Usage: $PYTHON_EXE check_layers.py GDS --lyt STACK_LYT --lef TECH_LEF [--top CELL] [--kit-lyt FILE]
 
-Exit 0 when the GDS is clean, 1 on any shape found, 2 when it can't run.
-'make -f signoff/checks.mk check-layers-bad' runs it on a small bad layout.
+STACK_LYT is the seven-metal technology that streamed the GDS, and the
+kit's layer map gives the numbers of the removed layers, which STACK_LYT
+no longer names. Exit 0 when the GDS is clean, 1 on any shape found, 2
+when it can't run. 'make -f signoff/checks.mk check-layers-bad' runs it
+on small bad layouts.
 """
 
 import argparse
@@ -26,7 +29,7 @@ TRACK_OFFSET   = 0.016
 TRACK_WIDTH    = 0.032
 TRACK_PERIOD   = 12
 RESERVED       = range(0, 4)
-OUTLINE_LAYERS = ("DIEAREA", "BOUNDARY")
+OUTLINE_LAYER  = "DIEAREA"
 LISTED         = 20
 
 KIT = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
@@ -37,8 +40,16 @@ def fail(message):
     sys.exit(2)
 
 
+def read_text(path, what):
+    try:
+        with open(path) as handle:
+            return handle.read()
+    except (OSError, UnicodeDecodeError) as error:
+        fail(f"cannot read the {what} {path}: {error}")
+
+
 def read_layer_map(path):
-    text = open(path).read()
+    text = read_text(path, "layer map")
     names = {}
     for entries in re.findall(r"<layer-map>layer_map\((.*?)\)</layer-map>", text, re.S):
         for name, layer, datatype in re.findall(r"'([\w.]+)\s*:\s*(\d+)/(\d+)'", entries):
@@ -50,11 +61,14 @@ def read_layer_map(path):
 
 def read_spacing(path, layer):
     """The minimum spacing and the width table rows of a LEF routing layer."""
-    text = open(path).read()
+    text = read_text(path, "technology LEF")
     found = re.search(rf"^LAYER {layer}\s*$(.*?)^END {layer}\s*$", text, re.S | re.M)
     if not found:
         fail(f"no LAYER {layer} in {path}")
     body = found.group(1)
+    pitch = re.search(r"^\s*PITCH\s+([\d.]+)\s*;", body, re.M)
+    if not pitch or abs(float(pitch.group(1)) - TRACK_PITCH) > 1e-9:
+        fail(f"{layer} pitch in {path} is not {TRACK_PITCH:g} um")
     minimum = re.search(r"^\s*SPACING\s+([\d.]+)\s*;", body, re.M)
     if not minimum:
         fail(f"no SPACING for {layer} in {path}")
@@ -74,19 +88,59 @@ def read_spacing(path, layer):
 parser = argparse.ArgumentParser(description="Geometry above M7 and on the reserved M7 tracks.")
 parser.add_argument("gds")
 parser.add_argument("--top", help="top cell (default: the only top cell)")
-parser.add_argument("--lyt", default=os.path.join(KIT, "KLayout", "asap7.lyt"))
-parser.add_argument("--lef", default=os.path.join(KIT, "lef", "asap7_tech_1x_201209.lef"))
+parser.add_argument("--lyt", required=True, help="the seven-metal technology that streamed the GDS")
+parser.add_argument("--kit-lyt", default=os.path.join(KIT, "KLayout", "asap7.lyt"))
+parser.add_argument("--lef", required=True, help="the seven-metal technology LEF")
 arguments = parser.parse_args()
 
-for path in (arguments.gds, arguments.lyt, arguments.lef):
+for path in (arguments.gds, arguments.lyt, arguments.kit_lyt, arguments.lef):
     if not os.path.isfile(path):
         fail(f"{path} not found")
 
 layer_map = read_layer_map(arguments.lyt)
+kit_map = read_layer_map(arguments.kit_lyt)
 spacing_rows = read_spacing(arguments.lef, TRACK_LAYER)
 
+# ------------------------------------------------------------------
+# Layer numbers
+# ------------------------------------------------------------------
+
+# The stream map must be the kit's map with the removed layers taken out,
+# so that the kit's numbers of those layers are free in the GDS.
+for name in (TRACK_LAYER, OUTLINE_LAYER):
+    if name not in layer_map:
+        fail(f"{name} is not in the layer map {arguments.lyt}")
+for name, pair in sorted(layer_map.items()):
+    if name.split(".")[0] in REMOVED_LAYERS:
+        fail(f"{arguments.lyt} still maps the removed layer {name}")
+    if kit_map.get(name) != pair:
+        fail(f"{arguments.lyt} maps {name} to {pair[0]}/{pair[1]}, the kit's map to {kit_map.get(name)}")
+
+removed_numbers = {}
+for name, (layer, datatype) in kit_map.items():
+    if name.split(".")[0] in REMOVED_LAYERS:
+        removed_numbers[layer] = name.split(".")[0]
+for name in REMOVED_LAYERS:
+    if name not in removed_numbers.values():
+        fail(f"{name} is not in the kit's layer map {arguments.kit_lyt}")
+for name, (layer, datatype) in layer_map.items():
+    if layer in removed_numbers:
+        fail(f"{arguments.lyt} puts {name} on layer {layer}, which is {removed_numbers[layer]} in the kit")
+
+# KLayout reads a GDS cut short without an error, so the file must end in
+# its ENDLIB record, which may be followed by zero padding only.
+with open(arguments.gds, "rb") as handle:
+    handle.seek(max(0, os.path.getsize(arguments.gds) - 65536))
+    tail = handle.read()
+end = tail.rfind(b"\x00\x04\x04\x00")
+if end < 0 or tail[end + 4:].strip(b"\0"):
+    fail(f"{arguments.gds} does not end in an ENDLIB record: the file is cut short or not a GDS")
+
 layout = db.Layout()
-layout.read(arguments.gds)
+try:
+    layout.read(arguments.gds)
+except RuntimeError as error:
+    fail(f"cannot read {arguments.gds}: {error}")
 dbu = layout.dbu
 
 if arguments.top:
@@ -101,15 +155,12 @@ else:
 
 
 def numbers_of(base):
-    """Every (layer, datatype) that the map gives a name on this layer: drawing, pin and label."""
-    pairs = {pair for name, pair in layer_map.items() if name.split(".")[0] == base}
-    if not pairs:
-        fail(f"{base} is not in the layer map {arguments.lyt}")
-    return pairs
+    """Every (layer, datatype) that the stream map gives this layer: drawing, pin and label."""
+    return {pair for name, pair in layer_map.items() if name.split(".")[0] == base}
 
 
 def purpose(info):
-    for name, pair in layer_map.items():
+    for name, pair in list(layer_map.items()) + list(kit_map.items()):
         if pair == (info.layer, info.datatype):
             return name
     return f"{info.layer}/{info.datatype}"
@@ -129,50 +180,48 @@ def kind(shape):
 # Die outline
 # ------------------------------------------------------------------
 
-# Tracks count from the outline's lower-left corner, so the outline must be
-# in the GDS. The top cell's bounding box is not used in its place, because
-# a pin or a strap end can lie on or past the die edge.
-outline = db.Box()
-for name in OUTLINE_LAYERS:
-    if name not in layer_map:
-        continue
-    index = layout.find_layer(*layer_map[name])
-    if index is not None:
-        outline += top.bbox_per_layer(index)
+# Tracks count from the outline's lower-left corner, so the die area must
+# be in the GDS. The top cell's bounding box is not used in its place,
+# because a pin or a strap end can lie on or past the die edge.
+outline_index = layout.find_layer(*layer_map[OUTLINE_LAYER])
+outline = db.Box() if outline_index is None else top.bbox_per_layer(outline_index)
 if outline.empty():
-    fail(f"no {' or '.join(OUTLINE_LAYERS)} outline in {top.name}")
+    fail(f"no {OUTLINE_LAYER} outline in {top.name}")
 print(f"check_layers: {arguments.gds} cell {top.name}, outline "
       f"({outline.left * dbu:.3f} {outline.bottom * dbu:.3f}) ({outline.right * dbu:.3f} {outline.top * dbu:.3f})")
+print(f"check_layers: layer map {arguments.lyt}, removed layers by the kit's map {arguments.kit_lyt}")
+
+# The kit has no layout for some macros (the SRAMs), which stay empty
+# cells, so only their abstracts can show what they hold.
+empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty() and cell.cell_index() != top.cell_index())
+if empty:
+    print(f"check_layers: empty cells, not checked: {' '.join(empty)}")
 
 # ------------------------------------------------------------------
 # Layers above M7
 # ------------------------------------------------------------------
-
-removed_numbers = {}
-for name in REMOVED_LAYERS:
-    for layer, datatype in numbers_of(name):
-        removed_numbers[layer] = name
 
 counts = {}
 for index in layout.layer_indexes():
     info = layout.get_info(index)
     if info.layer not in removed_numbers:
         continue
+    base = removed_numbers[info.layer]
     label = purpose(info)
     shapes = top.begin_shapes_rec(index)
     while not shapes.at_end():
-        key = (label, kind(shapes.shape()))
+        key = (base, label, kind(shapes.shape()))
         counts[key] = counts.get(key, 0) + 1
         shapes.next()
 
 print()
-print(f"{'layer':<12} {'kind':<8} {'shapes':>8}")
+print(f"{'layer':<6} {'purpose':<12} {'kind':<8} {'shapes':>8}")
 for name in REMOVED_LAYERS:
-    found = {key: count for key, count in counts.items() if key[0].split(".")[0] == name}
+    found = {key: count for key, count in counts.items() if key[0] == name}
     if not found:
-        print(f"{name:<12} {'all':<8} {0:>8}")
-    for (layer, shape_kind), count in sorted(found.items()):
-        print(f"{layer:<12} {shape_kind:<8} {count:>8}")
+        print(f"{name:<6} {'all':<12} {'all':<8} {0:>8}")
+    for (base, label, shape_kind), count in sorted(found.items()):
+        print(f"{base:<6} {label:<12} {shape_kind:<8} {count:>8}")
 above_total = sum(counts.values())
 
 # ------------------------------------------------------------------
@@ -218,17 +267,21 @@ def on_reserved(shape, transform):
     return not (polygon & bands).is_empty()
 
 
-track_numbers = numbers_of(TRACK_LAYER)
+# Every datatype on the M7 layer number counts, not only those in the map.
+track_layer_numbers = {layer for layer, datatype in numbers_of(TRACK_LAYER)}
 reserved_counts = {}
+read_counts = {}
 examples = []
 for index in layout.layer_indexes():
     info = layout.get_info(index)
-    if (info.layer, info.datatype) not in track_numbers:
+    if info.layer not in track_layer_numbers:
         continue
     label = purpose(info)
     shapes = top.begin_shapes_rec(index)
     while not shapes.at_end():
         shape = shapes.shape()
+        if not shape.is_text():
+            read_counts[label] = read_counts.get(label, 0) + 1
         if not shape.is_text() and on_reserved(shape, shapes.trans()):
             origin = "top" if shapes.cell_index() == top.cell_index() else layout.cell(shapes.cell_index()).name
             key = (label, kind(shape), origin)
@@ -249,6 +302,11 @@ for line in examples:
     print(line)
 reserved_total = sum(reserved_counts.values())
 
+# The block's grid is on M7, so a GDS without M7 shapes is read with the
+# wrong layer numbers.
+if not read_counts:
+    fail(f"no {TRACK_LAYER} shape in {top.name}: the layer map does not match the GDS")
+
 # ------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------
@@ -257,6 +315,8 @@ print()
 rules = ", ".join(f"{value:g} um from width {threshold:g}" for threshold, value in sorted(set(spacing_rows)))
 print(f"check_layers: {TRACK_LAYER} tracks {RESERVED[0]} to {RESERVED[-1]} of every {TRACK_PERIOD} reserved, "
       f"pitch {TRACK_PITCH:g} um, spacing {rules}")
+print(f"check_layers: {TRACK_LAYER} shapes read: "
+      + ", ".join(f"{count} {label}" for label, count in sorted(read_counts.items())))
 print(f"check_layers: {above_total} shapes above M7, {reserved_total} shapes on reserved M7 tracks")
 if above_total or reserved_total:
     print("check_layers: FAIL")

@@ -3,17 +3,18 @@
 # ------------------------------------------------------------------
 
 # Usage: ODB=final.odb SPEF=final.spef SDC=mode.sdc MODE=func CORNER=ss \
-#        openroad -exit -no_init clock_report.tcl
+#        SEQ_LIB_DIR=platform7/lib openroad -exit -no_init clock_report.tcl
 # One session serves one mode at one corner (ss, tt or ff). OUT_DIR, if
-# set, receives the slew of every clock-tree pin. 'make -f
-# signoff/checks.mk clock-report-bad' reads an SDC with a 5 ps clock-path
-# limit, which must fail.
+# set, receives the slew of every clock-tree pin. The slew limit is the
+# SDC's set_max_transition -clock_path, and a clock without one fails.
+# 'make -f signoff/checks.mk clock-report-bad' reads an SDC with a 5 ps
+# clock-path limit, which must fail.
 
-set fallback_limit_ps 60.0
+set worst_listed 10
 set kit_lib $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set sram_libs {fakeram_256x64 fakeram7_64x256}
 
-foreach name {ODB SPEF SDC MODE CORNER} {
+foreach name {ODB SPEF SDC MODE CORNER SEQ_LIB_DIR} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "clock_report: ERROR: $name is not set"
         exit 2
@@ -37,11 +38,15 @@ if {$corner ni {SS TT FF}} {
 # ------------------------------------------------------------------
 
 # The SRAMs have a typical view only, so it stands in at every corner.
+# The sequential views are the stack script's copies, whose clock gates
+# pass the clock with SE at 1. With the kit's own, every register behind
+# a clock gate has no clock in the shift mode.
 foreach flavor {LVT RVT SLVT} {
     foreach {group stamp} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-        set file [glob -nocomplain $kit_lib/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_${stamp}.lib*]
+        set lib_dir [expr {$group eq "SEQ" ? $::env(SEQ_LIB_DIR) : $kit_lib}]
+        set file [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_${stamp}.lib*]
         if {[llength $file] != 1} {
-            puts "clock_report: ERROR: no single $group $flavor $corner Liberty in $kit_lib"
+            puts "clock_report: ERROR: no single $group $flavor $corner Liberty in $lib_dir"
             exit 2
         }
         read_liberty [lindex $file 0]
@@ -83,7 +88,8 @@ foreach line [split [read $handle] "\n"] {
         continue
     }
     if {![regexp {\s([0-9.eE+-]+)\s+\[get_clocks\s+\{?([^\]\}]*)\}?\]} $line -> value names]} {
-        continue
+        puts "clock_report: ERROR: unparsed clock-path limit in the written SDC: $line"
+        exit 2
     }
     foreach name $names {
         if {![dict exists $limits $name] || $value < [dict get $limits $name]} {
@@ -114,6 +120,30 @@ proc is_sequential {instance} {
     return 0
 }
 
+proc value_or {table key} {
+    expr {[dict exists $table $key] ? [dict get $table $key] : 0}
+}
+
+# Each pin of a tree is kept with its kind, for the report by kind.
+proc pin_kind {pin direction} {
+    set instance [get_cells -of_objects $pin]
+    if {[is_sram $instance]} {
+        return "SRAM clock"
+    }
+    if {$direction eq "input" && [get_property $pin is_register_clock]} {
+        return "register clock"
+    }
+    if {[get_property $instance is_clock_gate]} {
+        return "clock gate [get_property $pin lib_pin_name]"
+    }
+    foreach kind {buffer inverter} {
+        if {[get_property $instance is_$kind]} {
+            return "$kind $direction"
+        }
+    }
+    return "other $direction"
+}
+
 proc trace_tree {source} {
     set tree {}
     set sinks {}
@@ -123,8 +153,12 @@ proc trace_tree {source} {
     foreach object $source {
         set port [[ord::get_db_block] findBTerm [get_full_name $object]]
         if {$port ne "NULL" && [$port getNet] ne "NULL"} {
+            # The slew_max property of a port object gives its fall slew
+            # alone in this OpenSTA, so the port's own pin is read.
+            lappend tree [list [sta::find_pin [get_full_name $object]] "clock port"]
             lappend nets {*}[get_nets -quiet [[$port getNet] getName]]
         } else {
+            lappend tree [list $object "clock source"]
             lappend nets {*}[get_nets -quiet -of_objects $object]
         }
     }
@@ -140,16 +174,16 @@ proc trace_tree {source} {
             set instance [get_cells -of_objects $load]
             if {[get_property $load is_register_clock]} {
                 lappend sinks $load
-                lappend tree $load
+                lappend tree [list $load [pin_kind $load input]]
                 continue
             }
             if {[is_sram $instance] || [is_sequential $instance]} {
                 lappend data $load
                 continue
             }
-            lappend tree $load
+            lappend tree [list $load [pin_kind $load input]]
             foreach output [get_pins -of_objects $instance -filter "direction == output"] {
-                lappend tree $output
+                lappend tree [list $output [pin_kind $output output]]
                 foreach next [get_nets -quiet -of_objects $output] {
                     if {$next ne "NULL"} {
                         lappend nets $next
@@ -165,10 +199,14 @@ proc trace_tree {source} {
 # Insertion delay and slew per clock
 # ------------------------------------------------------------------
 
-set failed 0
+set reasons {}
 set rows {}
-set slew_rows {}
 set pin_lines {}
+set clock_info [dict create]
+set kind_pins [dict create]
+set kind_worst [dict create]
+set kind_over [dict create]
+set kind_no_slew [dict create]
 foreach clock [all_clocks] {
     set name [get_name $clock]
     if {[get_property $clock is_generated]} {
@@ -180,8 +218,7 @@ foreach clock [all_clocks] {
     }
     lassign [trace_tree $sources] tree sinks data
     if {![llength $sinks]} {
-        puts "clock_report: FAIL: $name reaches no register or SRAM clock pin"
-        set failed 1
+        lappend reasons "$name reaches no register or SRAM clock pin"
         continue
     }
 
@@ -200,11 +237,9 @@ foreach clock [all_clocks] {
         dict lappend latencies all $arrival
     }
     if {![llength [dict get $latencies all]]} {
-        puts "clock_report: FAIL: no clock arrival at any of the [llength $sinks] sinks of $name"
-        set failed 1
-        continue
+        lappend reasons "no clock arrival at any of the [llength $sinks] sinks of $name"
     }
-    foreach kind {registers srams all} {
+    foreach kind [expr {[llength [dict get $latencies all]] ? {registers srams all} : {}}] {
         set values [dict get $latencies $kind]
         if {$kind eq "all"} {
             set count [llength $sinks]
@@ -226,28 +261,43 @@ foreach clock [all_clocks] {
 
     if {[dict exists $limits $name]} {
         set limit [dict get $limits $name]
-        set origin "SDC clock path"
     } else {
-        set limit $fallback_limit_ps
-        set origin "sign-off typical bar"
+        set limit ""
+        lappend reasons "no set_max_transition -clock_path for $name in the SDC"
     }
-    set worst 0.0
-    set worst_pin ""
     set over 0
-    foreach pin $tree {
+    set no_slew 0
+    set slews {}
+    foreach entry $tree {
+        lassign $entry pin kind
+        set pin_name [get_full_name $pin]
         set slew [get_property $pin slew_max]
-        lappend pin_lines [format "%s %s %.2f" $name [get_full_name $pin] $slew]
-        if {$slew > $worst} {
-            set worst $slew
-            set worst_pin [get_full_name $pin]
+        if {![string is double -strict $slew] || $slew <= 0.0 || $slew > 1e20} {
+            incr no_slew
+            dict incr kind_no_slew "$name,$kind"
+            lappend pin_lines [format "%-10s %-20s %-s none" $name [string map {" " _} $kind] $pin_name]
+            continue
         }
-        if {$slew > $limit} {
+        lappend slews [list $slew $pin_name $kind]
+        lappend pin_lines [format "%-10s %-20s %-s %.2f" $name [string map {" " _} $kind] $pin_name $slew]
+        dict incr kind_pins "$name,$kind"
+        if {![dict exists $kind_worst "$name,$kind"] || $slew > [dict get $kind_worst "$name,$kind"]} {
+            dict set kind_worst "$name,$kind" $slew
+        }
+        if {$limit ne "" && $slew > $limit} {
             incr over
+            dict incr kind_over "$name,$kind"
         }
     }
-    lappend slew_rows [format "%-12s %6d %8.1f  %-22s %8.1f %6d  %s" $name [llength $tree] $limit $origin $worst $over $worst_pin]
+    set slews [lsort -real -decreasing -index 0 $slews]
+    dict set clock_info $name [dict create limit $limit pins [llength $tree] over $over no_slew $no_slew \
+        worst [lrange $slews 0 [expr {$worst_listed - 1}]]]
     if {$over} {
-        set failed 1
+        lappend reasons [format "%d %s pins over %.1f ps, worst %.1f ps at %s" $over $name $limit \
+            [lindex $slews 0 0] [lindex $slews 0 1]]
+    }
+    if {$no_slew} {
+        lappend reasons "$no_slew $name pins have no slew"
     }
     if {[llength $data]} {
         puts "clock_report: note: $name reaches [llength $data] data pins of registers or SRAMs, e.g. [get_full_name [lindex $data 0]]"
@@ -256,6 +306,10 @@ foreach clock [all_clocks] {
     if {$stopped} {
         puts "clock_report: note: $stopped sinks of $name have no clock arrival in this mode and are left out of the latency"
     }
+}
+
+if {![dict size $clock_info]} {
+    lappend reasons "no clock tree found from the clocks of the SDC"
 }
 
 # ------------------------------------------------------------------
@@ -272,11 +326,34 @@ puts ""
 puts [format "Worst setup skew by report_clock_skew, uncertainty and clock-gate checks included: %.1f ps" [sta::worst_clock_skew -setup]]
 report_clock_skew -setup
 puts ""
-puts "Slew at every clock-tree pin (ps): buffers, gates, muxes and clock pins:"
-puts [format "%-12s %6s %8s  %-22s %8s %6s  %s" clock pins limit "limit from" worst over "worst pin"]
-foreach row $slew_rows {
-    puts $row
+puts "Slew at every clock-tree pin (ps), late, the larger of rise and fall:"
+puts [format "%-10s %-20s %7s %8s %6s %8s %8s" clock kind pins limit over "no slew" worst]
+dict for {name details} $clock_info {
+    set limit [dict get $details limit]
+    set limit_text [expr {$limit eq "" ? "none" : [format "%.1f" $limit]}]
+    foreach key [lsort [dict keys [dict merge $kind_pins $kind_no_slew] "$name,*"]] {
+        set kind [lindex [split $key ,] 1]
+        set worst [expr {[dict exists $kind_worst $key] ? [format "%.1f" [dict get $kind_worst $key]] : "-"}]
+        puts [format "%-10s %-20s %7d %8s %6d %8d %8s" $name $kind \
+            [expr {[value_or $kind_pins $key] + [value_or $kind_no_slew $key]}] $limit_text \
+            [value_or $kind_over $key] [value_or $kind_no_slew $key] $worst]
+    }
+    set worst [dict get $details worst]
+    puts [format "%-10s %-20s %7d %8s %6d %8d %8s" $name all [dict get $details pins] $limit_text \
+        [dict get $details over] [dict get $details no_slew] \
+        [expr {[llength $worst] ? [format "%.1f" [lindex $worst 0 0]] : "-"}]]
 }
+puts ""
+puts "Worst clock-tree pins (ps):"
+puts [format "%-10s %8s %8s  %-20s %s" clock slew limit kind pin]
+dict for {name details} $clock_info {
+    set limit [dict get $details limit]
+    foreach entry [dict get $details worst] {
+        lassign $entry slew pin_name kind
+        puts [format "%-10s %8.1f %8s  %-20s %s" $name $slew [expr {$limit eq "" ? "none" : [format "%.1f" $limit]}] $kind $pin_name]
+    }
+}
+puts ""
 
 if {[info exists ::env(OUT_DIR)] && $::env(OUT_DIR) ne ""} {
     file mkdir $::env(OUT_DIR)
@@ -287,8 +364,10 @@ if {[info exists ::env(OUT_DIR)] && $::env(OUT_DIR) ne ""} {
     puts "clock_report: pin slews in $path"
 }
 
-if {$failed} {
-    puts "clock_report: FAIL: mode $mode, corner $corner"
+if {[llength $reasons]} {
+    foreach reason $reasons {
+        puts "clock_report: FAIL: mode $mode, corner $corner: $reason"
+    }
     exit 1
 }
 puts "clock_report: PASS: mode $mode, corner $corner"

@@ -2,9 +2,11 @@
 # track_use.tcl : M5 to M7 track use of the routed block
 # ------------------------------------------------------------------
 
-# Usage: ODB=routed.odb openroad -exit -no_init track_use.tcl
-# 'make -f signoff/checks.mk track-use-bad' runs it on a copy of the
-# database with a signal wire on a reserved track, which must fail.
+# Usage: ODB=routed.odb [DOC=track_use.rst RUN=name] openroad -exit -no_init track_use.tcl
+# With DOC set, the tables are also written there as a generated
+# document that names RUN. 'make -f signoff/checks.mk track-use-bad' runs
+# it on a copy of the database with a signal wire on a reserved track,
+# which must fail.
 
 set layers          {M5 M6 M7}
 set reserved_layer  M7
@@ -14,6 +16,11 @@ set reserved_offset 0.016
 
 if {![info exists ::env(ODB)] || ![file isfile $::env(ODB)]} {
     puts "track_use: ERROR: no database: set ODB to an existing .odb"
+    exit 2
+}
+set doc [expr {[info exists ::env(DOC)] ? $::env(DOC) : ""}]
+if {$doc ne "" && (![info exists ::env(RUN)] || $::env(RUN) eq "")} {
+    puts "track_use: ERROR: DOC is set but RUN, the run that made the database, is not"
     exit 2
 }
 read_db $::env(ODB)
@@ -135,6 +142,7 @@ proc rectangles {shape} {
     return $found
 }
 
+set routed_nets 0
 foreach net [$block getNets] {
     set type [$net getSigType]
     if {$type in {POWER GROUND}} {
@@ -153,6 +161,7 @@ foreach net [$block getNets] {
     if {$wire eq "NULL"} {
         continue
     }
+    incr routed_nets
     set paths [odb::dbWirePathItr]
     set path [odb::dbWirePath]
     set path_shape [odb::dbWirePathShape]
@@ -166,6 +175,11 @@ foreach net [$block getNets] {
             }
         }
     }
+}
+
+if {!$routed_nets} {
+    puts "track_use: ERROR: no net of $::env(ODB) has a routed wire"
+    exit 2
 }
 
 # Pins count as block shapes on their layer too.
@@ -237,38 +251,167 @@ foreach name $layers {
 # Report
 # ------------------------------------------------------------------
 
-puts "track_use: $::env(ODB)"
-puts "Track use in tracks and in percent of the layer's tracks, each track weighted by the share of its length used."
-puts [format "%-6s %-4s %7s   %9s %6s   %11s %6s   %9s %6s   %9s %6s" \
-    layer dir tracks power % reservation % signal % free %]
+set layer_rows {}
 foreach name $layers {
     set layer_info [dict get $info $name]
     set count [dict get $layer_info count]
-    set line [format "%-6s %-4s %7d" $name [expr {[dict get $layer_info vertical] ? "V" : "H"}] $count]
-    foreach category {power reservation signal} width {9 11 9} {
+    set row [list $name [expr {[dict get $layer_info vertical] ? "V" : "H"}] $count]
+    foreach category {power reservation signal} {
         set value [value_of $sums $name $category 0.0]
-        append line [format "   %${width}.1f %5.1f%%" $value [expr {100.0 * $value / $count}]]
+        lappend row $value [expr {100.0 * $value / $count}]
     }
     set free [expr {$count - [value_of $sums $name used 0.0]}]
-    append line [format "   %9.1f %5.1f%%" $free [expr {100.0 * $free / $count}]]
-    puts $line
+    lappend row $free [expr {100.0 * $free / $count}]
+    lappend layer_rows $row
 }
 
 set periods [expr {double([dict get $reserved_info count]) / $reserved_period}]
-puts ""
-puts [format "%s use by track position in its %d-track period, mean over %.1f periods" $reserved_layer $reserved_period $periods]
-puts [format "%-8s %7s %7s %9s" position power signal reserved]
+set position_rows {}
 for {set position 0} {$position < $reserved_period} {incr position} {
-    puts [format "%-8d %6.1f%% %6.1f%% %9s" $position \
+    lappend position_rows [list $position \
         [expr {100.0 * [value_of $period_sums $position,power 0.0] / $periods}] \
         [expr {100.0 * [value_of $period_sums $position,signal 0.0] / $periods}] \
         [expr {$position in $reserved_tracks ? "yes" : ""}]]
 }
 
+set verdict_lines {}
+dict for {key count} $conflicts {
+    lappend verdict_lines "$count $key shapes on reserved $reserved_layer tracks"
+}
+
+puts "track_use: $::env(ODB)"
+puts "Track use in tracks and in percent of the layer's tracks, each track weighted by the share of its length used."
+puts [format "%-6s %-4s %7s   %9s %6s   %11s %6s   %9s %6s   %9s %6s" \
+    layer dir tracks power % reservation % signal % free %]
+foreach row $layer_rows {
+    puts [format "%-6s %-4s %7d   %9.1f %5.1f%%   %11.1f %5.1f%%   %9.1f %5.1f%%   %9.1f %5.1f%%" {*}$row]
+}
+puts ""
+puts [format "%s use by track position in its %d-track period, mean over %.1f periods" $reserved_layer $reserved_period $periods]
+puts [format "%-8s %7s %7s %9s" position power signal reserved]
+foreach row $position_rows {
+    puts [format "%-8d %6.1f%% %6.1f%% %9s" {*}$row]
+}
+
+# ------------------------------------------------------------------
+# Generated document
+# ------------------------------------------------------------------
+
+proc rst_table {headers rows} {
+    set widths {}
+    foreach header $headers {
+        lappend widths [string length $header]
+    }
+    foreach row $rows {
+        set index 0
+        foreach cell $row {
+            lset widths $index [expr {max([lindex $widths $index], [string length $cell])}]
+            incr index
+        }
+    }
+    set rule [join [lmap width $widths {string repeat = $width}] "  "]
+    set lines [list $rule]
+    foreach row [concat [list $headers] [list RULE] $rows] {
+        if {$row eq "RULE"} {
+            lappend lines $rule
+            continue
+        }
+        set cells {}
+        foreach cell $row width $widths {
+            lappend cells [format "%-${width}s" $cell]
+        }
+        lappend lines [string trimright [join $cells "  "]]
+    }
+    lappend lines $rule
+    return [join $lines "\n"]
+}
+
+proc wrap {text} {
+    set lines {}
+    set line ""
+    foreach word [regexp -all -inline {\S+} $text] {
+        if {$line ne "" && [string length "$line $word"] > 72} {
+            lappend lines $line
+            set line $word
+        } else {
+            set line [string trim "$line $word"]
+        }
+    }
+    lappend lines $line
+    return [join $lines "\n"]
+}
+
+if {$doc ne ""} {
+    set source [file join [file tail [file dirname $::env(ODB)]] [file tail $::env(ODB)]]
+    set run $::env(RUN)
+    set rows {}
+    foreach row $layer_rows {
+        lassign $row name direction count power power_pct reservation reservation_pct signal signal_pct free free_pct
+        lappend rows [list $name [expr {$direction eq "V" ? "vertical" : "horizontal"}] $count \
+            [format "%.1f (%.1f%%)" $power $power_pct] [format "%.1f (%.1f%%)" $reservation $reservation_pct] \
+            [format "%.1f (%.1f%%)" $signal $signal_pct] [format "%.1f (%.1f%%)" $free $free_pct]]
+    }
+    set positions {}
+    foreach row $position_rows {
+        lassign $row position power signal reserved
+        lappend positions [list $position [format "%.1f%%" $power] [format "%.1f%%" $signal] \
+            [expr {$reserved eq "yes" ? "reserved" : ""}]]
+    }
+    set rule ".. [string repeat - 66]"
+    set text [join [list \
+        $rule \
+        ".. track_use.rst : Tanaro-CLS track use on M5 to M7" \
+        $rule \
+        ".. Generated by signoff/scripts/track_use.tcl from $source of run $run;" \
+        ".. do not edit. 'make -f signoff/checks.mk track-use-doc' writes it." \
+        "" \
+        "=================================" \
+        "Tanaro-CLS Track Use on M5 to M7" \
+        "=================================" \
+        "" \
+        [wrap "The tables give the use of the M5 to M7 routing tracks in the\
+            routed database $source of run $run. A track is taken along a stretch\
+            where a minimum-width wire centred on it would come closer to a shape\
+            than the spacing that the shape's width needs, and each track is\
+            weighted by the share of its length that is taken. Power is the supply\
+            straps and pins, and signal is every routed net and signal pin. The\
+            reservation is M7 tracks [lindex $reserved_tracks 0] to [lindex $reserved_tracks end]\
+            of every $reserved_period, counted from the die's lower-left corner, which\
+            are kept for top-level routing over their full length."] \
+        "" \
+        "1. Use per layer" \
+        "================" \
+        "" \
+        "The following table gives the use of each layer in tracks, and in" \
+        "percent of the layer's tracks." \
+        "" \
+        [rst_table {Layer Direction Tracks Power Reservation Signal Free} $rows] \
+        "" \
+        "2. M7 by track position" \
+        "=======================" \
+        "" \
+        [wrap [format "The following table gives the use of each position in the %d-track\
+            period of M7, as the mean over its %.1f periods." $reserved_period $periods]] \
+        "" \
+        [rst_table {Position Power Signal Reservation} $positions] \
+        "" \
+        "3. Reserved tracks" \
+        "==================" \
+        "" \
+        [wrap [expr {[llength $verdict_lines] ? \
+            "The database holds [join $verdict_lines {, and }]." : \
+            "No power or signal shape of the database lies on a reserved M7 track."}]] \
+        ""] "\n"]
+    set handle [open $doc w]
+    puts -nonewline $handle $text
+    close $handle
+    puts "track_use: wrote $doc"
+}
+
 puts ""
 if {[dict size $conflicts]} {
-    dict for {key count} $conflicts {
-        puts "track_use: $count $key shapes on reserved $reserved_layer tracks"
+    foreach line $verdict_lines {
+        puts "track_use: $line"
     }
     foreach line $examples {
         puts $line

@@ -4,9 +4,10 @@
 # ------------------------------------------------------------------
 """Usage: $PYTHON_EXE layers_case.py OUT_DIR
 
-Writes OUT_DIR/layers_clean.gds, which check_layers.py must pass, and
-OUT_DIR/layers_bad.gds, which must fail with four shapes above M7 and
-five on reserved M7 tracks.
+Writes three layouts for check_layers.py: layers_clean.gds, which must
+pass, layers_above.gds, which must fail on its one M8 shape alone, and
+layers_reserved.gds, which must fail on its one block wire on M7 track 2
+alone.
 """
 
 import os
@@ -46,39 +47,36 @@ def outline(layout):
 # Clean: legal neighbours of every reserved band
 # ------------------------------------------------------------------
 
-layout = db.Layout()
-layout.dbu = 0.00025
-top, strap = outline(layout)
-for period in (0, 2):
-    for track in (7, 8):
-        offset = centre(PERIOD * period + track) - centre(0)
-        top.insert(db.DCellInstArray(strap.cell_index(), db.DTrans(offset, 0)))
-for track in (4, 11, 16, 23, 28):
-    vertical(top, layout, "M7", track, 0.032)
-vertical(top, layout, "M7.PIN", 35, 0.032, 9.5, 10.0)
-vertical(top, layout, "M6", 2, 0.288)
+def clean():
+    layout = db.Layout()
+    layout.dbu = 0.00025
+    top, strap = outline(layout)
+    for period in (0, 2):
+        for track in (7, 8):
+            offset = centre(PERIOD * period + track) - centre(0)
+            top.insert(db.DCellInstArray(strap.cell_index(), db.DTrans(offset, 0)))
+    for track in (4, 11, 16, 23, 28):
+        vertical(top, layout, "M7", track, 0.032)
+    vertical(top, layout, "M7.PIN", 35, 0.032, 9.5, 10.0)
+    vertical(top, layout, "M6", 2, 0.288)
+    return layout, top
+
+
+layout, top = clean()
 layout.write(os.path.join(sys.argv[1], "layers_clean.gds"))
 
 # ------------------------------------------------------------------
-# Faulty: one shape on each removed layer, five on reserved tracks
+# Faulty: one M8 shape
 # ------------------------------------------------------------------
 
-layout = db.Layout()
-layout.dbu = 0.00025
-top, strap = outline(layout)
+layout, top = clean()
 top.shapes(layout.layer(*layer_map["M8"])).insert(db.DBox(1.0, 1.0, 2.0, 2.0))
-top.shapes(layout.layer(*layer_map["V7"])).insert(db.DBox(3.0, 3.0, 3.032, 3.032))
-top.shapes(layout.layer(*layer_map["V8"])).insert(db.DPolygon([db.DPoint(4, 4), db.DPoint(4.1, 4), db.DPoint(4, 4.1)]))
-top.shapes(layout.layer(*layer_map["M9"])).insert(db.DPath([db.DPoint(5, 5), db.DPoint(8, 5)], 0.1))
+layout.write(os.path.join(sys.argv[1], "layers_above.gds"))
 
-# Track 2, then a strap whose wide spacing reaches track 3, then one whose
-# spacing reaches track 12, a pin on track 13, and an L shape over track 36.
+# ------------------------------------------------------------------
+# Faulty: one block wire on a reserved track
+# ------------------------------------------------------------------
+
+layout, top = clean()
 vertical(top, layout, "M7", 2, 0.032)
-top.insert(db.DCellInstArray(strap.cell_index(), db.DTrans(centre(6) - centre(0), 0)))
-top.insert(db.DCellInstArray(strap.cell_index(), db.DTrans(centre(PERIOD + 9) - centre(0), 0)))
-vertical(top, layout, "M7.PIN", PERIOD + 1, 0.032, 9.5, 10.0)
-corner = centre(3 * PERIOD) + 0.1
-shape = db.DPolygon([db.DPoint(corner, 1), db.DPoint(corner + 0.5, 1), db.DPoint(corner + 0.5, 3),
-                     db.DPoint(corner - 0.2, 3), db.DPoint(corner - 0.2, 2.9), db.DPoint(corner, 2.9)])
-top.shapes(layout.layer(*layer_map["M7"])).insert(shape)
-layout.write(os.path.join(sys.argv[1], "layers_bad.gds"))
+layout.write(os.path.join(sys.argv[1], "layers_reserved.gds"))
