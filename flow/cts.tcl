@@ -432,10 +432,20 @@ for {set round 0} {$round < $series_limit} {incr round} {
 }
 puts "cts: $series_buffers series buffers balance early SRAM clocks"
 
-# A clock pin over the slew limit gets its driver one size up, for a
-# few rounds. The clock gates come from synthesis at the smallest size.
-# Pins at the far end of a long leaf wire keep most of their slew.
-set sink_slew_limit 55
+# ------------------------------------------------------------------
+# Slew at every pin of the tree
+# ------------------------------------------------------------------
+
+# The tree builder meets its slew target on the segments it sizes, but
+# not on the upper nets of wide clusters, behind the clock gates (all
+# ICGx1 from synthesis) or from the port. Every input pin on a clock
+# net is held here to the target at the slow corner, with the M5 wire
+# estimate, leaving room up to the constraints' clock-path limit for
+# the routed wires. A net over the target first gets its driver one
+# size up. A net whose driver is at its largest size gets a repeater
+# for its far half of loads, half way from the driver to them, or at
+# their centroid where they are register pins.
+set tree_slew_target 60
 set stronger {
     ICGx1_ASAP7_75t_L  ICGx2_ASAP7_75t_L
     ICGx2_ASAP7_75t_L  ICGx3_ASAP7_75t_L
@@ -446,83 +456,165 @@ set stronger {
     BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
     BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 }
-set resized 0
-for {set round 0} {$round < 3} {incr round} {
-    set drivers {}
-    foreach clock [all_clocks] {
-        foreach pin [clock_sinks $clock] {
-            if {[get_property $pin slew_max] > $sink_slew_limit} {
-                set driver [net_driver [get_full_name [get_nets -of_objects $pin]]]
-                if {$driver ne ""} {
-                    dict set drivers [[$driver getInst] getName] [$driver getInst]
-                }
-            }
+
+proc load_pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc slow_tree_nets {target} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set worst 0
+        foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst > $target} {
+            dict set found [$net getName] $worst
         }
     }
-    set changed 0
-    foreach inst [dict values $drivers] {
+    return $found
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set resized 0
+set repeaters 0
+for {set round 0} {$round < 12} {incr round} {
+    set slow [slow_tree_nets $tree_slew_target]
+    puts "cts: round $round, [dict size $slow] clock nets over $tree_slew_target ps"
+    if {![dict size $slow]} {
+        break
+    }
+
+    # Sizing and repeaters go in separate rounds, because the parasitics
+    # estimate must be brought up to date between them.
+    set swapped 0
+    dict for {net_name worst} $slow {
+        set driver [net_driver $net_name]
+        if {$driver eq ""} {
+            continue
+        }
+        set inst [$driver getInst]
         set master [[$inst getMaster] getName]
         if {[dict exists $stronger $master]} {
             $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
-            incr changed
+            incr swapped
         }
     }
-    if {!$changed} {
-        break
+    if {$swapped} {
+        incr resized $swapped
+        estimate_parasitics -placement
+        continue
     }
-    incr resized $changed
-    estimate_parasitics -placement
-}
-puts "cts: $resized clock drivers sized up for clock-pin slew"
 
-# Registers hung on an upper tree net, far from its largest driver,
-# keep their slew. Such pins get a buffer of their own at their
-# centroid, which costs them one buffer delay of latency.
-set dbu [$block getDbUnitsPerMicron]
-set far_sinks {}
-foreach clock [all_clocks] {
-    foreach pin [clock_sinks $clock] {
-        if {[get_property $pin slew_max] > $sink_slew_limit} {
-            dict lappend far_sinks [get_full_name [get_nets -of_objects $pin]] $pin
+    dict for {net_name worst} $slow {
+        set net [$block findNet $net_name]
+        set driver [net_driver $net_name]
+        if {$driver ne ""} {
+            lassign [$driver getAvgXY] found origin_x origin_y
+        } else {
+            set port [lindex [$net getBTerms] 0]
+            if {$port eq ""} {
+                continue
+            }
+            set box [$port getBBox]
+            set origin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set origin_y [expr {([$box yMin] + [$box yMax]) / 2}]
         }
+
+        set loads {}
+        set sinks_only 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $iterm $x $y [expr {abs($x - $origin_x) + abs($y - $origin_y)}]]
+            set load_master [[$iterm getInst] getMaster]
+            if {[string match BUF* [$load_master getName]] || [string match ICG* [$load_master getName]]} {
+                set sinks_only 0
+            }
+        }
+        if {![llength $loads]} {
+            continue
+        }
+
+        # A port drives its whole net through one repeater at the pin.
+        if {$driver eq ""} {
+            set far $loads
+        } elseif {[llength $loads] == 1} {
+            set far $loads
+        } else {
+            set by_distance [lsort -integer -index 3 $loads]
+            set far [lrange $by_distance [expr {[llength $by_distance] / 2}] end]
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach load $far {
+            incr sum_x [lindex $load 1]
+            incr sum_y [lindex $load 2]
+        }
+        set centre_x [expr {$sum_x / double([llength $far])}]
+        set centre_y [expr {$sum_y / double([llength $far])}]
+        if {$driver eq ""} {
+            set at_x $origin_x
+            set at_y $origin_y
+        } elseif {$sinks_only} {
+            set at_x $centre_x
+            set at_y $centre_y
+        } else {
+            set at_x [expr {($origin_x + $centre_x) / 2.0}]
+            set at_y [expr {($origin_y + $centre_y) / 2.0}]
+        }
+        set buffer_name "clkbuf_slew_$repeaters"
+        insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L \
+            -load_pins [lmap load $far {load_pin_name [lindex $load 0]}] \
+            -location [list [expr {$at_x / $dbu}] [expr {$at_y / $dbu}]] \
+            -buffer_name $buffer_name \
+            -net_name ${buffer_name}_net
+        [[lindex [lindex $far 0] 0] getNet] setSigType CLOCK
+        incr repeaters
     }
-}
-set sink_buffers 0
-dict for {net pins} $far_sinks {
-    set sum_x 0
-    set sum_y 0
-    foreach pin $pins {
-        set iterm [sta::sta_to_db_pin $pin]
-        lassign [$iterm getAvgXY] found x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    set count [llength $pins]
-    set buffer_name "clkbuf_sink_$sink_buffers"
-    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L \
-        -load_pins [lmap pin $pins {get_full_name $pin}] \
-        -location [list [expr {$sum_x / double($count) / $dbu}] [expr {$sum_y / double($count) / $dbu}]] \
-        -buffer_name $buffer_name \
-        -net_name ${buffer_name}_net
-    # The tool may add a suffix to the names, so the new net is found
-    # from a load pin.
-    [$iterm getNet] setSigType CLOCK
-    incr sink_buffers
-}
-if {$sink_buffers} {
+
+    # A repeater that lands over a macro can be legalized far from where
+    # it was put, so the round is judged on legal positions.
+    detailed_placement -max_displacement {500 200}
     estimate_parasitics -placement
 }
-puts "cts: $sink_buffers buffers for clock pins still over the slew target"
+puts "cts: $resized clock drivers sized up and $repeaters repeaters added for tree slew"
 
 report_clock_skew > $report_dir/cts_skew_pre_repair.rpt
 report_sram_skew $report_dir/cts_sram_skew.rpt
 report_cts -out_file $report_dir/cts_tree.rpt
+
+# Scan chains in clock-leaf order, ahead of hold repair
+source [file join [file dirname [info script]] scan_order.tcl]
 
 # ------------------------------------------------------------------
 # Setup and hold repair at both corners
 # ------------------------------------------------------------------
 
 foreach inst $synchronizer_cells {
+    $inst setDoNotTouch 1
+}
+
+# Repair would size the clock gates and tree buffers down again for
+# their enable and input paths, which undoes the slew pass above. They
+# are held for the repair and freed after it.
+set tree_cells {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [net_driver [$net getName]]
+    if {$driver ne "" && ![[$driver getInst] isDoNotTouch]} {
+        lappend tree_cells [$driver getInst]
+    }
+}
+set tree_cells [lsort -unique $tree_cells]
+foreach inst $tree_cells {
     $inst setDoNotTouch 1
 }
 
@@ -553,6 +645,10 @@ detailed_placement -max_displacement $legalize_reach
 check_placement -verbose
 estimate_parasitics -placement
 
+foreach inst $tree_cells {
+    $inst setDoNotTouch 0
+}
+
 # Tree, SRAM and repair buffers join the supply nets.
 global_connect
 
@@ -560,6 +656,7 @@ global_connect
 # Reports and checkpoint
 # ------------------------------------------------------------------
 
+puts "cts: [dict size [slow_tree_nets $tree_slew_target]] clock nets over $tree_slew_target ps after repair"
 report_clock_skew > $report_dir/cts_skew.rpt
 report_clock_latency > $report_dir/cts_latency.rpt
 report_sram_skew $report_dir/cts_sram_skew_final.rpt
