@@ -125,6 +125,15 @@ and the flow swaps and stitches the flip-flops by location after global
 placement. The ``shift`` mode holds ``scan_en`` at 1 by case analysis and
 times both clocks at 10 ns.
 
+Once the clock tree is built, each chain is put in clock-leaf order, so
+that consecutive flip-flops share a leaf and a shift needs no hold delay
+between them. The leaves are taken in the order of the placement path
+and the flip-flops inside a leaf by a short path. A leaf's flip-flops
+can move to a neighbouring chain, and the lengths are kept exactly
+(630 or 631 on chains 0 to 14, 567 on chain 15). An SI wire longer than
+30 um gets a buffer beside its driving flip-flop, to keep the load off
+the functional path.
+
 6. Floorplan
 ============
 
