@@ -439,151 +439,10 @@ puts "cts: $series_buffers series buffers balance early SRAM clocks"
 # The tree builder meets its slew target on the segments it sizes, but
 # not on the upper nets of wide clusters, behind the clock gates (all
 # ICGx1 from synthesis) or from the port. Every input pin on a clock
-# net is held here to the target at the slow corner, with the M5 wire
-# estimate, leaving room up to the constraints' clock-path limit for
-# the routed wires. A net over the target first gets its driver one
-# size up. A net whose driver is at its largest size gets a repeater
-# for its far half of loads, half way from the driver to them, or at
-# their centroid where they are register pins.
-set tree_slew_target 60
-set stronger {
-    ICGx1_ASAP7_75t_L  ICGx2_ASAP7_75t_L
-    ICGx2_ASAP7_75t_L  ICGx3_ASAP7_75t_L
-    ICGx3_ASAP7_75t_L  ICGx4_ASAP7_75t_L
-    ICGx4_ASAP7_75t_L  ICGx5_ASAP7_75t_L
-    BUFx4_ASAP7_75t_L  BUFx8_ASAP7_75t_L
-    BUFx8_ASAP7_75t_L  BUFx12_ASAP7_75t_L
-    BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-}
-
-proc load_pin_name {iterm} {
-    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-proc slow_tree_nets {target} {
-    set found {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ne "CLOCK"} {
-            continue
-        }
-        set worst 0
-        foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
-            set worst [expr {max($worst, [get_property $pin slew_max])}]
-        }
-        if {$worst > $target} {
-            dict set found [$net getName] $worst
-        }
-    }
-    return $found
-}
-
-set dbu [$block getDbUnitsPerMicron]
-set resized 0
-set repeaters 0
-for {set round 0} {$round < 12} {incr round} {
-    set slow [slow_tree_nets $tree_slew_target]
-    puts "cts: round $round, [dict size $slow] clock nets over $tree_slew_target ps"
-    if {![dict size $slow]} {
-        break
-    }
-
-    # Sizing and repeaters go in separate rounds, because the parasitics
-    # estimate must be brought up to date between them.
-    set swapped 0
-    dict for {net_name worst} $slow {
-        set driver [net_driver $net_name]
-        if {$driver eq ""} {
-            continue
-        }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[dict exists $stronger $master]} {
-            $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
-            incr swapped
-        }
-    }
-    if {$swapped} {
-        incr resized $swapped
-        estimate_parasitics -placement
-        continue
-    }
-
-    dict for {net_name worst} $slow {
-        set net [$block findNet $net_name]
-        set driver [net_driver $net_name]
-        if {$driver ne ""} {
-            lassign [$driver getAvgXY] found origin_x origin_y
-        } else {
-            set port [lindex [$net getBTerms] 0]
-            if {$port eq ""} {
-                continue
-            }
-            set box [$port getBBox]
-            set origin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set origin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-        }
-
-        set loads {}
-        set sinks_only 1
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            lassign [$iterm getAvgXY] found x y
-            lappend loads [list $iterm $x $y [expr {abs($x - $origin_x) + abs($y - $origin_y)}]]
-            set load_master [[$iterm getInst] getMaster]
-            if {[string match BUF* [$load_master getName]] || [string match ICG* [$load_master getName]]} {
-                set sinks_only 0
-            }
-        }
-        if {![llength $loads]} {
-            continue
-        }
-
-        # A port drives its whole net through one repeater at the pin.
-        if {$driver eq ""} {
-            set far $loads
-        } elseif {[llength $loads] == 1} {
-            set far $loads
-        } else {
-            set by_distance [lsort -integer -index 3 $loads]
-            set far [lrange $by_distance [expr {[llength $by_distance] / 2}] end]
-        }
-        set sum_x 0
-        set sum_y 0
-        foreach load $far {
-            incr sum_x [lindex $load 1]
-            incr sum_y [lindex $load 2]
-        }
-        set centre_x [expr {$sum_x / double([llength $far])}]
-        set centre_y [expr {$sum_y / double([llength $far])}]
-        if {$driver eq ""} {
-            set at_x $origin_x
-            set at_y $origin_y
-        } elseif {$sinks_only} {
-            set at_x $centre_x
-            set at_y $centre_y
-        } else {
-            set at_x [expr {($origin_x + $centre_x) / 2.0}]
-            set at_y [expr {($origin_y + $centre_y) / 2.0}]
-        }
-        set buffer_name "clkbuf_slew_$repeaters"
-        insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L \
-            -load_pins [lmap load $far {load_pin_name [lindex $load 0]}] \
-            -location [list [expr {$at_x / $dbu}] [expr {$at_y / $dbu}]] \
-            -buffer_name $buffer_name \
-            -net_name ${buffer_name}_net
-        [[lindex [lindex $far 0] 0] getNet] setSigType CLOCK
-        incr repeaters
-    }
-
-    # A repeater that lands over a macro can be legalized far from where
-    # it was put, so the round is judged on legal positions.
-    detailed_placement -max_displacement {500 200}
-    estimate_parasitics -placement
-}
-puts "cts: $resized clock drivers sized up and $repeaters repeaters added for tree slew"
+# net is held here to 60 ps at the slow corner with the M5 wire
+# estimate. Routing checks it again on its own wires.
+source [file join [file dirname [info script]] tree_slew.tcl]
+repair_tree_slew 60 placement clkbuf_slew
 
 report_clock_skew > $report_dir/cts_skew_pre_repair.rpt
 report_sram_skew $report_dir/cts_sram_skew.rpt
@@ -656,7 +515,7 @@ global_connect
 # Reports and checkpoint
 # ------------------------------------------------------------------
 
-puts "cts: [dict size [slow_tree_nets $tree_slew_target]] clock nets over $tree_slew_target ps after repair"
+puts "cts: [dict size [slow_tree_nets 60]] clock nets over 60 ps after repair"
 report_clock_skew > $report_dir/cts_skew.rpt
 report_clock_latency > $report_dir/cts_latency.rpt
 report_sram_skew $report_dir/cts_sram_skew_final.rpt
