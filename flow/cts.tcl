@@ -439,10 +439,18 @@ puts "cts: $series_buffers series buffers balance early SRAM clocks"
 # The tree builder meets its slew target on the segments it sizes, but
 # not on the upper nets of wide clusters, behind the clock gates (all
 # ICGx1 from synthesis) or from the port. Every input pin on a clock
-# net is held here to 60 ps at the slow corner with the M5 wire
-# estimate. Routing checks it again on its own wires.
+# net is held here to 60 ps at the slow corner. Routed trunk nets ran
+# longer than the M5 estimate and partly on M3, M4 and M7, and one read
+# 90 ps on global-route wires where the estimate gave 55 (a ratio of
+# 1.64 in RC). The check therefore takes M5 with 1.3 times its
+# resistance and capacitance per micron, and the M5 estimate is put back
+# for timing repair.
 source [file join [file dirname [info script]] tree_slew.tcl]
-repair_tree_slew 60 placement clkbuf_slew
+set_wire_rc -clock -resistance [expr {1.3 * 1.93005e-02}] -capacitance [expr {1.3 * 1.71593e-01}]
+estimate_parasitics -placement
+repair_tree_slew 60 clkbuf_slew
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 
 report_clock_skew > $report_dir/cts_skew_pre_repair.rpt
 report_sram_skew $report_dir/cts_sram_skew.rpt

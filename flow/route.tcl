@@ -46,17 +46,10 @@ report_worst_slack -max > $report_dir/grt_slack_pre_repair.rpt
 report_worst_slack -min >> $report_dir/grt_slack_pre_repair.rpt
 report_tns >> $report_dir/grt_slack_pre_repair.rpt
 
-# ------------------------------------------------------------------
-# Clock-tree slew on global-route wires
-# ------------------------------------------------------------------
-
-# The tree was held to 60 ps at SS on the M5 estimate. Routed trunk
-# nets run longer than that estimate and partly on M3, M4 and M7, and
-# one reached 90 ps on global-route wires. Every tree pin is held here
-# to 70 ps, which leaves 15 ps to the constraints' 85 ps for the
-# detailed route. Timing repair below then sees the new latencies.
+# Clock-tree slew on global-route wires, for the record
 source [file join [file dirname [info script]] tree_slew.tcl]
-repair_tree_slew 70 global_route clkbuf_route_slew
+set slow_tree [slow_tree_nets 70]
+puts "route: [dict size $slow_tree] clock nets over 70 ps on global-route wires: $slow_tree"
 
 # ------------------------------------------------------------------
 # Repair on global-route parasitics

@@ -43,18 +43,11 @@ proc slow_tree_nets {target} {
     return $found
 }
 
-# Parasitics after an edit, from the placement or from global routing,
-# whose incremental mode reroutes the changed nets.
-proc tree_parasitics {stage} {
-    if {$stage eq "placement"} {
-        detailed_placement -max_displacement {500 200}
-        estimate_parasitics -placement
-    } else {
-        detailed_placement -max_displacement {500 200}
-        global_route -end_incremental -allow_congestion
-        estimate_parasitics -global_routing
-        global_route -start_incremental
-    }
+# A repeater that lands over a macro can be legalized far from where it
+# was put, so every round is judged on legal positions.
+proc tree_parasitics {} {
+    detailed_placement -max_displacement {500 200}
+    estimate_parasitics -placement
 }
 
 proc add_tree_repeater {net name} {
@@ -129,11 +122,8 @@ proc add_tree_repeater {net name} {
 
 # Sizing and repeaters go in separate rounds, because the parasitics
 # must be brought up to date between them.
-proc repair_tree_slew {target stage prefix} {
+proc repair_tree_slew {target prefix} {
     set block [ord::get_db_block]
-    if {$stage ne "placement"} {
-        global_route -start_incremental
-    }
     set resized 0
     set repeaters 0
     for {set round 0} {$round < 12} {incr round} {
@@ -158,19 +148,14 @@ proc repair_tree_slew {target stage prefix} {
         }
         if {$swapped} {
             incr resized $swapped
-            tree_parasitics $stage
+            tree_parasitics
             continue
         }
 
         dict for {net_name worst} $slow {
             incr repeaters [add_tree_repeater [$block findNet $net_name] ${prefix}_$repeaters]
         }
-        tree_parasitics $stage
-    }
-    if {$stage ne "placement"} {
-        detailed_placement -max_displacement {500 200}
-        global_route -end_incremental -allow_congestion
-        estimate_parasitics -global_routing
+        tree_parasitics
     }
     puts "tree_slew: $resized clock drivers sized up and $repeaters repeaters added, [dict size [slow_tree_nets $target]] nets left over $target ps"
 }
