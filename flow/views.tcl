@@ -1,14 +1,19 @@
 # ------------------------------------------------------------------
-# views.tcl : hand-off abstract, timing models and copies
+# views.tcl : hand-off views from the final database
 # ------------------------------------------------------------------
 
-# With VIEW_CORNER set, this session writes the Liberty model of that
-# corner alone. Several corners in one session gave the fast view the
-# slow clock-to-output, which hides hold at the top level. Without it,
-# the session writes the abstract and copies the other views.
+# VIEW_STEP picks the session: "sdc" resolves the port budgets of one
+# mode at one corner, "model" writes the Liberty model of one mode at
+# one corner, and "layout" (the default) writes the abstract, netlists
+# and copies. Several corners in one session gave the fast model the
+# slow clock-to-output, which hides hold at the top level, so every
+# model and SDC session has one corner.
 suppress_message STA 1212
-if {[info exists ::env(VIEW_CORNER)]} {
-    set analysis_corners [list $::env(VIEW_CORNER)]
+set step [expr {[info exists ::env(VIEW_STEP)] ? $::env(VIEW_STEP) : "layout"}]
+if {$step ne "layout"} {
+    set mode $::env(VIEW_MODE)
+    set corner $::env(VIEW_CORNER)
+    set analysis_corners [list $corner]
 }
 source [file join [file dirname [info script]] setup.tcl]
 
@@ -17,40 +22,213 @@ set stage final/tanaro_cls
 set views_dir $run_dir/views
 file mkdir $views_dir
 
+proc read_text {path} {
+    set handle [open $path r]
+    set text [read $handle]
+    close $handle
+    return $text
+}
+
+proc write_text {path text} {
+    set handle [open $path w]
+    puts -nonewline $handle $text
+    close $handle
+}
+
 load_stage $run_dir/$stage.odb
 set block [ord::get_db_block]
+
+# ------------------------------------------------------------------
+# Hand-off SDC
+# ------------------------------------------------------------------
+
+# The committed SDC takes its port budgets from at_mean_arrival, which
+# needs the sign-off installation. Its reference register's clock
+# arrival at this corner is added here, so the hand-off SDC stands alone
+# and times the ports as the committed one does: an input budget counts
+# from the late arrival for setup and the early one for hold, and an
+# output budget is reduced by the same arrival.
+if {$step eq "sdc"} {
+    set mode_sdc $::env(SDC_DIR)/tanaro_cls_$mode.sdc
+    read_spef $run_dir/$stage.spef
+    set ::clock_tree_built 1
+    read_sdc $mode_sdc
+    set_propagated_clock [all_clocks]
+
+    set text [read_text $mode_sdc]
+    set include {source \[file join \[file dirname \[info script\]\] (\S+\.sdc)\]}
+    while {[regexp -line "^$include\\s*\$" $text line included]} {
+        set included_text [read_text $::env(SDC_DIR)/$included]
+        set text [string map [list $line $included_text] $text]
+    }
+    set source_line "# Resolved at $corner: each clock's arrival, late and early, at the\n# register nearest its mean arrival."
+    if {![regsub -line {^source /opt/signoff/sdc\.tcl\s*$} $text $source_line text]} {
+        error "views: $mode_sdc does not source the sign-off's SDC helper"
+    }
+
+    set arrivals {}
+    foreach {line variable clock} [regexp -all -inline -line {^set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $text] {
+        set words [set ::$variable]
+        if {![dict exists $words -reference_pin]} {
+            error "views: at_mean_arrival $clock gave no reference register"
+        }
+        set pin [dict get $words -reference_pin]
+        set late  [format %.2f [get_property $pin arrival_max_rise]]
+        set early [format %.2f [get_property $pin arrival_min_rise]]
+        dict set arrivals $variable [list $clock $late $early]
+        set note "# $clock: $late ps late, $early ps early, at [get_full_name $pin]"
+        set text [string map [list $line $note] $text]
+        puts "views: $mode $corner $clock reference [get_full_name $pin] late $late early $early"
+    }
+
+    set resolved {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\s*)set_(input|output)_delay\s+\{\*\}\$(\w+)\s+-(max|min)\s+(\S+)\s+(.*)$} $line -> indent direction variable side budget objects]} {
+            lassign [dict get $arrivals $variable] clock late early
+            set arrival [expr {$side eq "max" ? $late : $early}]
+            set delay [expr {$direction eq "input" ? $budget + $arrival : $budget - $arrival}]
+            set line [format "%sset_%s_delay -clock %s -%s %-8.2f %s" $indent $direction $clock $side $delay $objects]
+        }
+        lappend resolved $line
+    }
+    set text [join $resolved "\n"]
+    if {[regexp -line {^.*(at_mean_arrival|/opt/signoff|\{\*\}\$).*$|^\s*source\M.*$} $text unresolved]} {
+        error "views: left unresolved in the hand-off SDC: $unresolved"
+    }
+
+    regsub -all {# -+\n# \S+\.sdc : [^\n]*\n# -+\n\n?} $text "" text
+    set rule "# [string repeat - 66]"
+    set header [join [list $rule "# tanaro_cls_${mode}_$corner.sdc : $mode mode, port budgets at $corner" $rule "" \
+        "# Generated by flow/views.tcl (make views) from the committed SDC" \
+        "# of the $mode mode; do not edit. Time unit ps, load unit fF." ""] "\n"]
+    write_text $views_dir/tanaro_cls_${mode}_$corner.sdc "$header\n$text"
+    puts "views: wrote $views_dir/tanaro_cls_${mode}_$corner.sdc"
+    exit
+}
 
 # ------------------------------------------------------------------
 # Liberty timing model
 # ------------------------------------------------------------------
 
-if {[info exists ::env(VIEW_CORNER)]} {
-    set corner $::env(VIEW_CORNER)
+# The model is written from the hand-off SDC without drivers, because
+# write_timing_model adds the clock port's driving cell to every arc and
+# the top level would read hold about 25 ps too good. The loads go too,
+# because the output tables add the load to delays taken without it.
+if {$step eq "model"} {
+    set sdc $views_dir/tanaro_cls_${mode}_$corner.sdc
+    set text [read_text $sdc]
+    regsub -all -line {^\s*set_(driving_cell|load)\M.*$} $text "" text
+    set model_sdc $views_dir/model_${mode}_$corner.sdc
+    write_text $model_sdc $text
+    set ::clock_tree_built 1
+    read_sdc $model_sdc
+    set_propagated_clock [all_clocks]
     read_spef $run_dir/$stage.spef
 
-    # The model is written from a copy of the SDC without drivers,
-    # because write_timing_model adds the clock port's driving cell to
-    # every arc and the top level would read hold about 25 ps too good.
-    set model_sdc_dir $views_dir/model_sdc_$corner
-    file mkdir $model_sdc_dir
-    foreach sdc [glob $::env(SDC_DIR)/*.sdc] {
-        set handle [open $sdc r]
-        set text [read $handle]
-        close $handle
-        regsub -all -line {^\s*set_driving_cell\M.*$} $text "" text
-        set handle [open $model_sdc_dir/[file tail $sdc] w]
-        puts -nonewline $handle $text
-        close $handle
+    # write_timing_model sets the SDC's derates aside, which would leave
+    # the model about 5% better than the block. The derated delays are
+    # therefore written into the graph: the delays go out as SDF and are
+    # read back with each cell's and net's early and late derate applied,
+    # and the SDC's derates are then lifted.
+    set derates {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^\s*set_timing_derate\M} $line]} {
+            continue
+        }
+        if {![regexp {^\s*set_timing_derate\s+-(early|late)\s+-(cell|net)_delay\s+([0-9.]+)\s*(?:\[get_lib_cells\s+\{([^\}]*)\}\])?\s*$} $line -> side kind factor cells]} {
+            error "views: derate not understood: $line"
+        }
+        set patterns [expr {$cells eq "" ? "*" : [lmap cell $cells { lindex [split $cell /] end }]}]
+        foreach pattern $patterns {
+            dict set derates $kind $pattern $side $factor
+        }
     }
-    set ::clock_tree_built 1
-    read_sdc $model_sdc_dir/tanaro_cls_func.sdc
-    set_propagated_clock [all_clocks]
 
+    if {![dict exists $derates cell *] || ![dict exists $derates net *]} {
+        error "views: $sdc sets no cell and net derates"
+    }
+
+    proc derated {triplet early late} {
+        set values {}
+        foreach value [split [string trim $triplet ()] :] factor [list $early 1.0 $late] {
+            lappend values [expr {$value eq "" ? "" : [format %.4f [expr {$value * $factor}]]}]
+        }
+        return "([join $values :])"
+    }
+
+    proc cell_derate {cell_type side} {
+        foreach {pattern sides} [dict get $::derates cell] {
+            if {$pattern ne "*" && [string match $pattern $cell_type]} {
+                return [dict get $sides $side]
+            }
+        }
+        return [dict get $::derates cell * $side]
+    }
+
+    set sdf $views_dir/model_${mode}_$corner.sdf
+    write_sdf -no_timestamp -digits 4 $sdf
+    set scaled {}
+    set cell_type ""
+    set in_delay 0
+    foreach line [split [read_text $sdf] "\n"] {
+        if {[regexp {^\s*\(CELLTYPE\s+"([^"]+)"\)} $line -> cell_type]} {
+        } elseif {[regexp {^\s*\(DELAY\s*$} $line]} {
+            set in_delay 1
+        } elseif {[regexp {^\s*\(TIMINGCHECK\s*$} $line] || [regexp {^\s*\(CELL\s*$} $line]} {
+            set in_delay 0
+        }
+        if {$in_delay && [regexp {^\s*\((IOPATH|INTERCONNECT)\s} $line -> kind]} {
+            if {$kind eq "INTERCONNECT"} {
+                set early [dict get $derates net * early]
+                set late  [dict get $derates net * late]
+            } else {
+                set early [cell_derate $cell_type early]
+                set late  [cell_derate $cell_type late]
+            }
+            set pieces {}
+            set rest $line
+            while {[regexp -indices {\([0-9.eE+-]*:[0-9.eE+-]*:[0-9.eE+-]*\)} $rest span]} {
+                lassign $span first last
+                append pieces [string range $rest 0 [expr {$first - 1}]] [derated [string range $rest $first $last] $early $late]
+                set rest [string range $rest [expr {$last + 1}] end]
+            }
+            set line "$pieces$rest"
+        }
+        lappend scaled $line
+    }
+    write_text $sdf [join $scaled "\n"]
+
+    # The SDF lists the conditional arcs of the kit's cells, some of which
+    # OpenSTA keeps as one arc, so their entries find no match (STA-191).
+    # Every arc must still carry a delay from the SDF, or it would keep
+    # its delay without the derate.
+    suppress_message STA 191
+    read_sdf $sdf
+    set annotation $views_dir/model_${mode}_$corner.annotated
+    report_annotated_delay -cell -net > $annotation
+    set counts [regexp -all -inline -line {^(?:cell arcs|internal net arcs|net arcs from primary inputs|net arcs to primary outputs)\s+\d+\s+\d+\s+(\d+)\s*$} [read_text $annotation]]
+    if {![llength $counts]} {
+        error "views: no annotation counts in $annotation"
+    }
+    foreach {line missing} $counts {
+        if {$missing != 0} {
+            error "views: derated SDF leaves arcs without a delay: $line"
+        }
+    }
+    unset_timing_derate
+    file delete $sdf $annotation
+
+    # The chip applies its own uncertainty at the model's pins.
+    set_clock_uncertainty -setup 0 [all_clocks]
+    set_clock_uncertainty -hold 0 [all_clocks]
+
+    set model $views_dir/tanaro_cls_${mode}_$corner.lib
     write_timing_model \
-        -library_name tanaro_cls_$corner \
+        -library_name tanaro_cls_${mode}_$corner \
         -cell_name tanaro_cls \
-        $views_dir/tanaro_cls_$corner.lib
-    puts "views: wrote $views_dir/tanaro_cls_$corner.lib"
+        $model
+    file delete $model_sdc
+    puts "views: wrote $model"
     exit
 }
 
@@ -104,13 +282,6 @@ puts "views: $removed reserved-band obstructions left out of the abstract"
 # abstract for placement should. On M7 it gives the block's own shapes
 # alone, from a second abstract without bloat, so that the tracks
 # between the straps stay visible.
-proc read_text {path} {
-    set handle [open $path r]
-    set text [read $handle]
-    close $handle
-    return $text
-}
-
 proc obstruction_layers {text} {
     set layers {}
     set layer ""
@@ -143,41 +314,89 @@ append obstructions "  END\n"
 if {![regsub {  OBS\n.*?\n  END\n} $blocked_text $obstructions merged]} {
     error "views: no obstruction section in the abstract"
 }
-set handle [open $abstract w]
-puts -nonewline $handle $merged
-close $handle
+write_text $abstract $merged
 file delete $views_dir/abstract_blocked.lef $views_dir/abstract_shapes.lef
 
 # Every M7 rectangle of the abstract, pin or obstruction, must keep the
 # spacing to the reserved wires.
-set handle [open $abstract r]
 set layer ""
 set blocked 0
-foreach line [split [read $handle] "\n"] {
+set dbu [$block getDbUnitsPerMicron]
+foreach line [split [read_text $abstract] "\n"] {
     if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
         continue
     }
     if {$layer eq "M7" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x_low y_low x_high y_high]} {
-        set dbu [$block getDbUnitsPerMicron]
         if {[in_band [expr {round($x_low * $dbu)}] [expr {round($x_high * $dbu)}]]} {
             incr blocked
         }
     }
 }
-close $handle
 if {$blocked} {
     error "views: $blocked M7 rectangles of the abstract cover reserved tracks"
 }
 puts "views: abstract keeps [llength $bands] reserved M7 bands free"
 
 # ------------------------------------------------------------------
-# Copies
+# Netlists
 # ------------------------------------------------------------------
 
-file copy -force $run_dir/$stage.gds $views_dir/tanaro_cls.gds
-file copy -force $run_dir/$stage.v $views_dir/tanaro_cls.v
-file copy -force $run_dir/$stage.spef $views_dir/tanaro_cls.spef
-foreach sdc [glob $::env(SDC_DIR)/*.sdc] {
-    file copy -force $sdc $views_dir/[file tail $sdc]
+# The logical netlist leaves out the cells that carry no signal (taps,
+# fill, decap and tie cells). The physical one keeps every cell and its
+# supply pins, for LVS and power at the top level.
+set physical_masters {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[string match {TAPCELL*} [$master getName]] || [string match {FILLER*} [$master getName]]
+            || [string match {DECAP*} [$master getName]] || [string match {TIE*} [$master getName]]} {
+            lappend physical_masters [$master getName]
+        }
+    }
 }
+write_verilog -remove_cells $physical_masters $views_dir/tanaro_cls.v
+write_verilog -include_pwr_gnd $views_dir/tanaro_cls_physical.v
+
+set physical 0
+set macros 0
+foreach instance [$block getInsts] {
+    if {[[$instance getMaster] getName] in $physical_masters} {
+        incr physical
+    } elseif {[[$instance getMaster] isBlock]} {
+        incr macros
+    }
+}
+set written [regexp -all -line {^\s+[A-Za-z0-9_]+_ASAP7_75t_\w+\s} [read_text $views_dir/tanaro_cls.v]]
+set expected [expr {[llength [$block getInsts]] - $macros - $physical}]
+if {$written != $expected} {
+    error "views: logical netlist has $written standard cells, expected $expected"
+}
+puts "views: logical netlist $written standard cells and $macros SRAMs, $physical physical cells left out"
+
+# ------------------------------------------------------------------
+# Layout, parasitics and stack
+# ------------------------------------------------------------------
+
+# One set of extraction rules serves every corner, so one SPEF does.
+file copy -force $run_dir/$stage.gds $views_dir/tanaro_cls.gds
+file copy -force $run_dir/$stage.spef $views_dir/tanaro_cls.spef
+file copy -force $platform_dir/asap7_7m.lyt $views_dir/asap7_7m.lyt
+file copy -force [file join [file dirname [info script]] stack.tcl] $views_dir/stack.tcl
+
+# The layer map in text form, from the stream layers of the technology
+# file. Purposes follow the stream: drawing, pin and label.
+set technology [read_text $platform_dir/asap7_7m.lyt]
+if {![regexp {<lefdef>.*?<layer-map>layer_map\(([^)]*)\)</layer-map>} $technology -> entries]} {
+    error "views: no LEF/DEF layer map in $platform_dir/asap7_7m.lyt"
+}
+set map_lines [list "# tanaro_cls.layermap : stream layers of the seven-metal stack" \
+    "# Generated by flow/views.tcl from asap7_7m.lyt; do not edit." \
+    "# layer     purpose  gds_layer  gds_datatype"]
+foreach entry [regexp -all -inline {'[^']*'} $entries] {
+    if {![regexp {'(\w+)(?:\.(\w+))? : (\d+)/(\d+)'} $entry -> name suffix gds_layer gds_type]} {
+        error "views: layer map entry $entry not understood"
+    }
+    set purpose [dict get {"" drawing PIN pin LABEL label} $suffix]
+    lappend map_lines [format "%-11s %-8s %-10s %s" $name $purpose $gds_layer $gds_type]
+}
+write_text $views_dir/tanaro_cls.layermap "[join $map_lines \n]\n"
 puts "views: hand-off views in $views_dir"

@@ -39,7 +39,8 @@ REPORTS_DIR        := $(CHECKS_DIR)/reports
 CLOCK_MODES        := func shift
 CLOCK_CORNERS      := ss tt ff
 CLOCK_TARGETS      := $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),clock-report-$(mode)-$(corner)))
-OWN_CHECKS         := check-layers track-use vt-mix utilization clock-report ir-record xcheck scan-shift
+OWN_CHECKS         := check-layers track-use vt-mix utilization clock-report ir-record xcheck scan-shift \
+                      check-model check-abstract check-sdc
 
 export FLOW_HOME
 
@@ -227,3 +228,88 @@ scan-shift-bad:
 	$(PYTHON_EXE) tests/cases/checks/scan_case.py $(CASES_DIR)
 	NETLIST=$(CASES_DIR)/scan_good.v CHAINS=$(CASES_DIR)/scan_chains.txt OUT_DIR=$(CHECKS_DIR)/scan_good tests/run_scan_shift.sh
 	NETLIST=$(CASES_DIR)/scan_bad.v CHAINS=$(CASES_DIR)/scan_chains.txt OUT_DIR=$(CHECKS_DIR)/scan_bad tests/run_scan_shift.sh
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+# The views of 'make views' against the hand-off database, at every mode
+# and corner. Each mode and corner runs, even after one fails, and the
+# summary names each.
+VIEWS_DIR          ?= $(RUN_DIR)/views
+VIEW_CHECK_NAMES   := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(mode)_$(corner)))
+MODEL_TARGETS      := $(addprefix check-model-,$(VIEW_CHECK_NAMES))
+SDC_TARGETS        := $(addprefix check-sdc-,$(VIEW_CHECK_NAMES))
+CHECK_STA          := sta -no_init -no_splash -exit
+VIEW_BLOCK_ENV     := ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) SEQ_LIB_DIR=$(PLATFORM7_DIR)/lib
+
+BAD_REASON_check-model    := ^check_model: FAIL [0-9]+ port figures differ
+BAD_REASON_check-abstract := ^check_abstract: FAIL [0-9]+ differences or reserved-track hits
+BAD_REASON_check-sdc      := ^check_sdc: FAIL [0-9]+ figures differ
+
+.PHONY: $(MODEL_TARGETS) $(SDC_TARGETS)
+
+define each_view
+	@status=0; summary=""; \
+	for target in $(1); do \
+	    if $(MAKE) --no-print-directory -f $(CHECKS_MK) $$target; then result=pass; else result=FAIL; status=1; fi; \
+	    summary="$$summary$$(printf '%-24s %s' $$target $$result)|"; \
+	done; \
+	printf '\n$(2):\n'; printf '%s' "$$summary" | tr '|' '\n'; \
+	exit $$status
+endef
+
+# The block is timed with the hand-off SDC of the same mode and corner,
+# and the model in a wrapper of its own.
+check-model:
+	$(call each_view,$(MODEL_TARGETS),check-model)
+
+$(MODEL_TARGETS): check-model-%:
+	@mkdir -p $(REPORTS_DIR) $(CHECKS_DIR)/model
+	set -o pipefail; corner=$(word 2,$(subst _, ,$*)); \
+	SOURCE=block $(VIEW_BLOCK_ENV) SDC=$(VIEWS_DIR)/tanaro_cls_$*.sdc CORNER=$$corner TABLE=$(CHECKS_DIR)/model/block_$*.tsv \
+	    $(CHECK_OPENROAD) signoff/scripts/check_model.tcl | tee $(REPORTS_DIR)/check_model_$*.log
+	set -o pipefail; corner=$(word 2,$(subst _, ,$*)); \
+	SOURCE=model MODEL=$(VIEWS_DIR)/tanaro_cls_$*.lib REFERENCE=$(CHECKS_DIR)/model/block_$*.tsv CORNER=$$corner \
+	    TABLE=$(CHECKS_DIR)/model/model_$*.tsv $(CHECK_STA) signoff/scripts/check_model.tcl | tee -a $(REPORTS_DIR)/check_model_$*.log
+
+check-model-bad:
+	@mkdir -p $(CASES_DIR) $(CHECKS_DIR)/model
+	MODEL=$(VIEWS_DIR)/tanaro_cls_func_SS.lib OUT=$(CASES_DIR)/model_bad.lib tclsh tests/cases/checks/model_case.tcl
+	SOURCE=block $(VIEW_BLOCK_ENV) SDC=$(VIEWS_DIR)/tanaro_cls_func_SS.sdc CORNER=SS TABLE=$(CHECKS_DIR)/model/block_bad.tsv \
+	    $(CHECK_OPENROAD) signoff/scripts/check_model.tcl
+	SOURCE=model MODEL=$(CASES_DIR)/model_bad.lib REFERENCE=$(CHECKS_DIR)/model/block_bad.tsv CORNER=SS \
+	    TABLE=$(CHECKS_DIR)/model/model_bad.tsv $(CHECK_STA) signoff/scripts/check_model.tcl
+
+check-abstract:
+	@mkdir -p $(REPORTS_DIR)
+	set -o pipefail; ODB=$(FINAL_ODB) LEF=$(VIEWS_DIR)/tanaro_cls.lef $(CHECK_OPENROAD) signoff/scripts/check_abstract.tcl \
+	    | tee $(REPORTS_DIR)/check_abstract.log
+
+check-abstract-bad:
+	@mkdir -p $(CASES_DIR)
+	LEF=$(VIEWS_DIR)/tanaro_cls.lef OUT=$(CASES_DIR)/abstract_bad.lef tclsh tests/cases/checks/abstract_case.tcl
+	ODB=$(FINAL_ODB) LEF=$(CASES_DIR)/abstract_bad.lef $(CHECK_OPENROAD) signoff/scripts/check_abstract.tcl
+
+# The committed SDC and the hand-off SDC must time the layout alike.
+check-sdc:
+	$(call each_view,$(SDC_TARGETS),check-sdc)
+
+$(SDC_TARGETS): check-sdc-%:
+	@mkdir -p $(REPORTS_DIR) $(CHECKS_DIR)/sdc
+	set -o pipefail; mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	sdc=$$([ $$mode = func ] && echo $(FUNC_SDC) || echo $(SHIFT_SDC)); \
+	$(VIEW_BLOCK_ENV) SDC=$$sdc CORNER=$$corner TABLE=$(CHECKS_DIR)/sdc/committed_$*.tsv \
+	    $(CHECK_OPENROAD) signoff/scripts/check_sdc.tcl | tee $(REPORTS_DIR)/check_sdc_$*.log
+	set -o pipefail; corner=$(word 2,$(subst _, ,$*)); \
+	$(VIEW_BLOCK_ENV) SDC=$(VIEWS_DIR)/tanaro_cls_$*.sdc CORNER=$$corner TABLE=$(CHECKS_DIR)/sdc/handoff_$*.tsv \
+	    REFERENCE=$(CHECKS_DIR)/sdc/committed_$*.tsv $(CHECK_OPENROAD) signoff/scripts/check_sdc.tcl \
+	    | tee -a $(REPORTS_DIR)/check_sdc_$*.log
+
+check-sdc-bad:
+	@mkdir -p $(CASES_DIR) $(CHECKS_DIR)/sdc
+	SDC=$(VIEWS_DIR)/tanaro_cls_func_SS.sdc OUT=$(CASES_DIR)/sdc_bad.sdc tclsh tests/cases/checks/sdc_case.tcl
+	$(VIEW_BLOCK_ENV) SDC=$(FUNC_SDC) CORNER=SS TABLE=$(CHECKS_DIR)/sdc/committed_bad.tsv \
+	    $(CHECK_OPENROAD) signoff/scripts/check_sdc.tcl
+	$(VIEW_BLOCK_ENV) SDC=$(CASES_DIR)/sdc_bad.sdc CORNER=SS TABLE=$(CHECKS_DIR)/sdc/handoff_bad.tsv \
+	    REFERENCE=$(CHECKS_DIR)/sdc/committed_bad.tsv $(CHECK_OPENROAD) signoff/scripts/check_sdc.tcl
