@@ -18,9 +18,9 @@ Interface Specification, and the internal design that of the Tanaro-CLS
 Design Specification.
 
 Figures that come from a run name it in the table or its header. The
-tables whose header says so are generated from a run's database,
-views and sign-off (section 11), so they can be refreshed from a later
-run without editing.
+tables whose header says so are generated from a run's views, the
+project's model check on them and the sign-off (section 11), so they
+can be refreshed from a later run without editing.
 
 1. Block
 ========
@@ -71,13 +71,12 @@ Every pin with its centre is listed in appendix A.
 -----------
 
 The block is timed with the outside delays, drivers and loads below in
-both modes, from the constraints ``tanaro_cls_func.sdc``,
-``tanaro_cls_shift.sdc`` and ``tanaro_cls_common.sdc``. Each delay
-counts from the mean arrival of the port's clock at the block's
-registers (table in section 3.1), and covers everything outside the
-block, its wire included. The minimum of 0 ps means that the block
-meets hold on its own for data that changes no earlier than that mean
-arrival.
+both modes. Each delay counts from the mean arrival of the port's clock
+at the block's registers (table in section 3.1), and covers everything
+outside the block, its wire included. The minimum of 0 ps means that the
+block meets hold on its own for data that changes no earlier than that
+mean arrival. The hand-off SDC of each mode and corner gives these
+budgets as numbers (section 8.4).
 
 ===================  ===================================  ========  ===========  ===========  =========
 Interface            Ports                                Clock     Input (ps)   Output (ps)  Load (fF)
@@ -231,13 +230,16 @@ new table content.
 
 Each block allows 4.5 ns outside itself on ``ring_in_*`` and on
 ``ring_out_*`` (section 2.2), a budget for the block on its own.
-Between two neighbours the chip has the ring period less the
-sender's clock to output and the receiver's setup, as the Liberty
-models give them, for its wire and for the ``ring_clk`` skew between the
-two pins. The figures below are at the 10 fF load of section 2.2 and
-relative to the blocks' ``ring_clk`` pins, all in ps. A skew counts
-against setup when the sender's clock is late, and against hold when
-the receiver's clock is late.
+Between two neighbours the chip has the ring period less the sender's
+clock to output and the receiver's setup for its wire and for the
+``ring_clk`` skew between the two pins. The setup room takes the
+latest clock to output and the setup from the functional models. The
+hold room takes the receiver's hold from the models and the sender's
+shortest clock to output from the block itself, because the models hold
+the longest path alone (section 8.3). The figures below are at the
+10 fF load of section 2.2 and relative to the blocks' ``ring_clk``
+pins, all in ps. A skew counts against setup when the sender's clock is
+late, and against hold when the receiver's clock is late.
 
 .. include:: tables/ring_hop.rst
 
@@ -260,9 +262,10 @@ The chains, their lengths and their ports are listed below.
 .. include:: tables/scan_chains.rst
 
 In shift, ``scan_en`` is high and both clocks run at 10 ns, with the
-scan budgets of section 2.2. Each ``scan_in`` bit shifts through its
-chain to the ``scan_out`` bit of the same number. Outside shift the chip
-must hold ``scan_en`` low and ``scan_in`` low. ``scan_out`` is gated by
+scan budgets of section 2.2. The shift models of section 8 give the
+scan ports' arcs. Each ``scan_in`` bit shifts through its chain to the
+``scan_out`` bit of the same number. Outside shift the chip must hold
+``scan_en`` low and ``scan_in`` low. ``scan_out`` is gated by
 ``scan_en`` inside the block, so it is 0 in operation, and the chip can
 leave it unconnected or join it to its own scan network. ``scan_en`` is
 timed in neither mode as a switching signal, so the chip should change
@@ -317,7 +320,10 @@ between straps, and the block's drop with it.
 The SRAM power in these figures is what the SRAMs' Liberty views give on
 the workload plus the specification's 1.5 mW per node SRAM and 3 mW per
 rule SRAM, so the currents and the drop are estimates. The analysis ran
-at TT only.
+at TT only. The project's own IR record solves the same grid with the
+same feed from the sign-off's instance power. On the hand-off database
+of run pass-2 it read 2.28% on VDD and 2.34% on VSS (run ir-4), against
+the sign-off's 2.29% and 2.35%.
 
 7. Reserved M7 tracks
 =====================
@@ -333,11 +339,17 @@ strap covers tracks 5 to 9 and blocks tracks 4 and 10, and track 11 can
 hold the block's own M7 signal wires.
 
 The abstract shows the reserved tracks free. On M1 to M6 and the Vt
-implant layers it blocks the whole outline. On M7 it gives only the block's own shapes (the strap
-pins and the M7 signal wires as obstructions), and none of them covers a
-reserved band, which ``flow/views.tcl`` checks when it writes the
-abstract. The project's own layer check found no shape on a reserved
-track and none above M7 in the final GDS (run pass-2).
+implant layers it blocks the whole outline. On M7 it gives only the
+block's own shapes (the strap pins, and the straps and M7 signal wires
+as obstructions of their exact size), and none of them comes within the
+M7 spacing of a reserved band. ``flow/views.tcl`` checks the bands when
+it writes the abstract. The project's own abstract check
+(``check-abstract``) compares the abstract with the routed database. In
+run pass-2 it found all 247 pins (245 signal pins, ``VDD`` and ``VSS``)
+with the database's direction, layer and rectangles, M1 to M6 blocked
+over the whole outline, and none of 2,589 M7 rectangles on any of the
+378 reserved bands. The project's own layer check found no shape on a
+reserved track and none above M7 in the final GDS (run pass-2).
 
 8. Timing models
 ================
@@ -345,39 +357,121 @@ track and none above M7 in the final GDS (run pass-2).
 8.1 Use
 -------
 
-The block has one Liberty model per corner. Each was written in the
-functional mode, from the block's routed database and its extracted
-parasitics, in an OpenROAD session of its own. They are to be used as
+The block has one Liberty model for each mode at each corner, six in
+all. Each was written by OpenSTA's ``write_timing_model`` from the
+hand-off database and its SPEF, with the hand-off SDC of the same mode
+and corner, in an OpenROAD session of its own. They are to be used as
 below.
 
-==========================  ==================================  ======================================
-Check                       Model                               Conditions
-==========================  ==================================  ======================================
-setup                       ``tanaro_cls_SS.lib``               SS, 0.63 V, 100 C
-hold                        ``tanaro_cls_FF.lib`` and           FF, 0.77 V, 0 C, and SS
-                            ``tanaro_cls_SS.lib``
-power, typical timing       ``tanaro_cls_TT.lib``               TT, 0.70 V, 25 C
-==========================  ==================================  ======================================
+==========================  ==========================================  ======================================
+Check                       Model                                       Conditions
+==========================  ==========================================  ======================================
+setup                       ``tanaro_cls_func_SS.lib``                  SS, 0.63 V, 100 C
+hold                        ``tanaro_cls_func_FF.lib`` and              FF, 0.77 V, 0 C, and SS
+                            ``tanaro_cls_func_SS.lib``
+power, typical timing       ``tanaro_cls_func_TT.lib``                  TT, 0.70 V, 25 C
+scan shift, setup           ``tanaro_cls_shift_SS.lib``                 SS, both clocks at 10 ns
+scan shift, hold            ``tanaro_cls_shift_FF.lib`` and             FF and SS, both clocks at 10 ns
+                            ``tanaro_cls_shift_SS.lib``
+==========================  ==========================================  ======================================
 
-The arcs are relative to the block's clock pins and include the block's
-clock insertion delay, so an input's setup can be negative and its hold
-large. The models were written from a copy of the SDC without the
-input driving cells, so the chip's own drivers apply. They hold no
-shift-mode arcs, so the scan ports have pin capacitance and no timing in
-them (the last row of the table below). Shift timing at the chip level
-comes from the scan budgets of section 2.2, or from the netlist with its
-SPEF.
+The arcs already hold the block's 5% on-chip variation, and 10% on the
+SRAM arcs, as the block's constraints apply them. The chip must not
+derate the models' arcs a second time, so its own derates are set on
+its own cells and nets, with a derate of 1.0 on the ``tanaro_cls``
+cell of the model. The models hold no clock uncertainty, no input
+driving cell, no output load and no port budget. The chip's
+uncertainty, drivers and loads apply at the block's pins.
+
+The arcs are relative to the block's clock pins and include the
+block's clock insertion delay, so an input's setup can be negative and
+its hold large. In the functional mode ``scan_in`` is held low and
+``scan_out`` is gated off by ``scan_en``, so the functional models have
+no arcs on the 32 scan ports. Shift timing at the chip level comes from
+the shift models, whose arcs include the scan ports.
 
 8.2 Port arcs
 -------------
 
-The port arcs of the models are summarized below, worst over the bits of
-each interface and over rise and fall. Clock to output is read at the
-loads of section 2.2.
+The port arcs of the models are summarized below, worst over the bits
+of each interface and over rise and fall. Clock to output is read at the
+loads of section 2.2. The first table gives the functional models, and
+the second the scan ports in the shift models, split by the clock of
+their chain (chains 0 to 14 on ``core_clk``, chain 15 on ``ring_clk``).
 
 .. include:: tables/model_arcs.rst
 
-8.3 Typical-only SRAM views
+8.3 Output hold
+---------------
+
+``write_timing_model`` fills each output arc from the longest path to
+the pin alone, so the models hold no shortest clock to output. A hold
+check at a block output that uses a model is therefore optimistic. The
+model check of section 8.5 timed the block and each model at the loads
+of section 2.2, and read the clock to output below. The last two
+columns give the most by which the model's earliest output at a pin is
+later than the block's shortest path to it, and that pin.
+
+.. include:: tables/model_outputs.rst
+
+At func SS, for example, the model gives 847.7 ps as the earliest change
+of ``key_ready``, where the block's shortest path gives 624.9 ps, and on
+``res_data[9]`` the model is 302.9 ps late (run pass-2). The
+chip's hold check at the block's outputs must therefore rest on the
+output hold budget of section 2.2 and not on the model. That budget is
+a minimum output delay of 0 ps against the mean clock arrival at the
+block's registers, and the hand-off SDC gives it as a number for each
+corner (section 8.4). The block meets it at every output in both modes
+and at every corner. The least slack was 24.5 ps, on ``res_data`` in
+the functional mode at FF (OpenROAD in the SDC check of run pass-2). The
+chip can thus take each output as changing no earlier than the mean
+arrival of its clock, and must meet hold at its own receiving register
+from there.
+
+8.4 Constraints
+---------------
+
+The hand-off SDC of each mode and corner stands alone and sources no
+file. It holds the committed constraints of its mode, with those that
+both modes share merged in, and the port budgets of section 2.2
+resolved to numbers. The committed constraints take the mean clock
+arrival from the loaded database, through a helper of the sign-off
+installation. The hand-off SDC takes instead the late and early arrival
+at that corner of the register nearest the mean. The late arrival is
+added to each maximum input delay and taken from each maximum output
+delay, and the early arrival is used likewise for the minimum delays.
+The reference arrivals are listed below. They differ from corner to
+corner, so each SDC is valid at its own corner only.
+
+.. include:: tables/sdc_reference.rst
+
+The hand-off SDC keeps the block's drivers, loads, uncertainty and
+derates, so that the block can be timed on its own with its netlist and
+SPEF. The project's SDC check (``check-sdc``) timed the hand-off
+database with the committed constraints and with the hand-off SDC of
+each mode and corner. In run pass-2 the worst setup and hold of the
+design and of every port agreed within 0.005 ps in all six, against an
+allowance of 0.05 ps for the rounding of the budgets.
+
+8.5 Model check
+---------------
+
+The project's model check (``check-model``) times the block, from the
+hand-off database, its SPEF and the hand-off SDC of one mode and
+corner, and the model of the same mode and corner in a wrapper of the
+block's ports. Both are timed with zero port delays, no uncertainty and
+no input driver, as the model was written. Setup and hold at every
+input and the longest clock to output at every output must agree
+within 2% or 2 ps, whichever is larger. The shortest clock to output is
+listed and not judged (section 8.3).
+
+In run pass-2 the models agreed with the block at every port group in
+both modes at all three corners. At func SS the key setup read
+170.20 ps in the block and in the model. The largest difference was on
+the ring clock to output at SS, 304.78 ps in the model against
+307.08 ps in the block, within the 6.1 ps that 2% allows.
+
+8.6 Typical-only SRAM views
 ---------------------------
 
 Both SRAMs ship with one typical Liberty view, which the flow copies for
@@ -395,36 +489,39 @@ the currents and drop of section 6.
 
 ``make views`` writes the hand-off views from the hand-off database
 (``final/``, the ECO result) into the run folder's ``views/``. It runs
-``flow/views.tcl`` once for the abstract and the copies, and once for
-each Liberty model. The files are listed below.
+``flow/views.tcl`` once for the abstract, the netlists and the copies,
+and for each mode and corner once for the hand-off SDC and once for the
+Liberty model. The files are listed below.
 
-==========================================  ========================================================
-File in ``views/``                          Content
-==========================================  ========================================================
-``tanaro_cls.gds``                          layout, copy of the hand-off GDS
-``tanaro_cls.lef``                          abstract with the reserved M7 tracks free (section 7)
-``tanaro_cls.v``                            netlist with the physical cells (taps, fill and decap),
-                                            without supply pins
-``tanaro_cls.spef``                         parasitics extracted from the hand-off database
-``tanaro_cls_SS.lib``                       timing model at SS, functional mode (section 8)
-``tanaro_cls_TT.lib``                       timing model at TT, functional mode
-``tanaro_cls_FF.lib``                       timing model at FF, functional mode
-``tanaro_cls_func.sdc``                     copy of the functional-mode constraints
-``tanaro_cls_shift.sdc``                    copy of the shift-mode constraints
-``tanaro_cls_common.sdc``                   copy of the constraints that both modes read
-``model_sdc_SS/``                           the constraints without driving cells, from which the
-                                            SS model was written (likewise ``model_sdc_TT/``,
-                                            ``model_sdc_FF/``)
-==========================================  ========================================================
+==================================  ==============================================================
+File in ``views/``                  Content
+==================================  ==============================================================
+``tanaro_cls.gds``                  the final layout, with the SRAMs as empty cells, because the
+                                    kit has no layout for its SRAM macros
+``asap7_7m.lyt``                    KLayout technology of the seven-metal stack, with the layer
+                                    map that the flow streams with
+``tanaro_cls.layermap``             the block's stream layers as text (layer, purpose, GDS layer
+                                    and datatype)
+``tanaro_cls.v``                    netlist without the physical cells (taps, fill and decap)
+``tanaro_cls_physical.v``           netlist with every cell and the ``VDD`` and ``VSS`` pins
+``tanaro_cls.lef``                  abstract: pins, M1 to M6 blocked over the outline, the block's
+                                    own M7 shapes, the reserved M7 tracks free (section 7)
+``tanaro_cls.spef``                 parasitics of the hand-off database. The kit has one set of
+                                    extraction rules, so one SPEF serves every corner.
+``tanaro_cls_func_SS.lib``          timing model, functional mode at SS (section 8), likewise
+                                    ``_func_TT``, ``_func_FF``, ``_shift_SS``, ``_shift_TT`` and
+                                    ``_shift_FF``
+``tanaro_cls_func_SS.sdc``          stand-alone constraints, functional mode at SS (section 8.4),
+                                    likewise for the other five modes and corners
+``stack.tcl``                       copy of ``flow/stack.tcl``, which derives the seven-metal stack
+                                    from the installed kit
+``README.rst``                      copy of the Tanaro-CLS Hand-off Views note
+==================================  ==============================================================
 
-The seven-metal stack is derived from the installed kit by
-``flow/stack.tcl``, which writes the technology LEF, RC settings,
-extraction rules and KLayout layer map of the stack into the build
-folder. The copied constraints are not stand-alone, because they source
-the sign-off's port-budget script and take the mean clock arrival from
-the loaded database. The stream layer map (``7_eco_stream.lyt``) and
-the netlist with supply pins (``7_eco_pg.v``) are written into the run
-folder, not into ``views/``.
+The stack script writes the technology LEF, RC settings, extraction
+rules and KLayout layer map of the stack from an installed ASAP7 kit,
+and removes V7 and everything above it. It adds nothing, so the kit's
+DRC and LVS decks apply unchanged.
 
 10. Known limits and open items
 ===============================
@@ -445,17 +542,12 @@ slack              hold -20.0 ps in shift at SS (-13.0 ps TT, -7.5 ps FF on 8 en
 clock_report       the project's own check reads clock-tree pin slew up to 197.0 ps at func SS on
                    213 trunk and leaf buffer inputs, against 60 ps at every pin and corner; it
                    ran at func SS only
-ir_record          the project's own IR record reads 12.25% VDD and 12.33% VSS with the
-                   strap-end feed, against the sign-off's 2.29% and 2.35%; the gap lies in the
-                   metal sheet resistance that the script takes and is not resolved
 =================  ==============================================================================
 
 The chip should also know the limits below.
 
-- The IR figures of section 6 are the sign-off's, and the project's own
-  IR record disagrees with them (item ir_record above). Until that is
-  settled, the chip's grid budget rests on the sign-off's analysis
-  alone.
+- The timing models hold the longest clock to output alone, so hold at
+  the block's outputs rests on the output budget (section 8.3).
 - The sign-off's DRC ran its deck on 150 of the die's 750 windows, with
   the SRAMs as black boxes taken as their LEF pins. The kit has no LVS
   deck, so LVS traced the GDS's metal and vias to the cells' pins and
@@ -464,27 +556,33 @@ The chip should also know the limits below.
   at 0 only, and ``scan_out`` was not compared.
 - One set of RC rules serves every corner, so the slow and fast
   corners differ in their cells alone.
-- The ECO result routes only with the nets around five known pins freed
-  before routing (``flow/eco_stops.txt``). Why the router found no
-  access point on them is not known.
+- The ECO of run pass-2 routed only with the nets around five known pins
+  freed before routing. Why the router found no access point on them is
+  not known.
 
 11. Generated tables
 ====================
 
 The tables included from ``doc/tables/`` are written by
 ``doc/scripts/integration_tables.py`` from the run's abstract, netlist,
-Liberty models and chain list, the sign-off's report and IR files, and
-the feed points and limits in ``signoff/``. After a run they are
-refreshed from the project's root with the run's name:
+Liberty models of both modes, hand-off SDC and chain list, the tables of
+the project's model check, the sign-off's report and IR files, and the
+feed points and limits in ``signoff/``. After ``make views``, the model
+check (``make -f signoff/checks.mk check-model``) and the sign-off of a
+run, they are refreshed from the project's root with the run's name:
 
 ::
 
     python3 doc/scripts/integration_tables.py --run NAME
 
 Its defaults read ``build/tanaro_cls/views``,
-``build/tanaro_cls/scan_chains.txt`` and ``build/signoff/tanaro_cls``.
-The script stops with a message when a file, a pin, an arc, a feed point
-or a figure that it needs is missing.
+``build/tanaro_cls/scan_chains.txt``, ``build/checks`` and
+``build/signoff/tanaro_cls``. The script stops with a message, and
+leaves the tables as they were, when a file, a pin, an arc, a port
+figure, a reference arrival, a feed point or a figure that it needs is
+missing. The tables of run pass-2 were written from views and a model
+check made with the scripts of commit 449e8c1 on the hand-off database
+of that run.
 
 Appendix A. Pin list
 ====================

@@ -13,8 +13,10 @@ implementation and ECO scripts, the sign-off configuration, the
 documents and the hand-off views built from them. The block is not
 signed off. This draft gives the figures of run pass-2 (the ECO of
 commit 18a41f7, signed off at commit a2820f7), whose run record is
-Second Full Pass to GDS, with the ECO. Each figure names its run, and
-the closing run's figures will replace them.
+Second Full Pass to GDS, with the ECO. The hand-off views and their
+checks were made on the same hand-off database with the scripts of
+commit 449e8c1. Each figure names its run, and the closing run's figures
+will replace them.
 
 1. Contents
 ===========
@@ -49,9 +51,30 @@ those of run pass-1.
 -----------------------
 
 The hand-off views are those that ``make views`` writes into the run's
-``views/`` folder, listed in the Tanaro-CLS Integration Notes, section 9,
-with the seven-metal stack script ``flow/stack.tcl``. The release holds
-the documents below.
+``views/`` folder, as listed below. The Tanaro-CLS Integration Notes,
+section 9, describe each file, and section 8 how the timing models and
+constraints are used.
+
+==================================  ==============================================================
+View                                Content
+==================================  ==============================================================
+GDS                                 ``tanaro_cls.gds``, the final layout with the SRAMs as empty
+                                    cells
+layer map                           ``asap7_7m.lyt``, the seven-metal KLayout technology, and
+                                    ``tanaro_cls.layermap``, the block's stream layers as text
+netlists                            ``tanaro_cls.v`` without the physical cells, and
+                                    ``tanaro_cls_physical.v`` with every cell and the supply pins
+abstract                            ``tanaro_cls.lef``, with the reserved M7 tracks free
+parasitics                          ``tanaro_cls.spef``, one file for every corner
+timing models                       ``tanaro_cls_MODE_CORNER.lib`` for the functional and shift
+                                    modes at SS, TT and FF, with the block's on-chip variation in
+                                    the arcs
+constraints                         ``tanaro_cls_MODE_CORNER.sdc``, stand-alone, with the port
+                                    budgets as numbers
+stack script                        ``stack.tcl``, a copy of ``flow/stack.tcl``
+==================================  ==============================================================
+
+The release holds the documents below.
 
 ==========================================  =====================================================
 Document                                    Content
@@ -65,6 +88,7 @@ Tanaro-CLS Verification                     reference model and table compiler
 Tanaro-CLS Testbench                        the bench and its runs
 Tanaro-CLS Design Review                    review findings, fixes and their covers
 Tanaro-CLS Integration Notes                what the chip provides and can rely on
+Tanaro-CLS Hand-off Views                   the files of ``views/``, copied there as ``README.rst``
 Tanaro-CLS Release 1.0 Notes                this document
 Tanaro-CLS Run Table and its run records    every run that decided something
 ==========================================  =====================================================
@@ -128,21 +152,37 @@ record       N/A           15 figures written to ``runs/signoff.csv``, not compa
 --------------
 
 ``make own-checks`` ran the project's own checks on the same database and
-GDS, with the results below.
+GDS, with the results below. The three view checks ran on the views of
+commit 449e8c1, and the IR record with its fix in run ir-4, both on the
+hand-off database of run pass-2.
 
-=============  ======  ==========================================================  ======
-Check          Result  Figure                                                      Run
-=============  ======  ==========================================================  ======
-check-layers   pass    0 shapes above M7, 0 on reserved M7 tracks                  pass-2
-track-use      pass    power 62.0% / 15.3% / 57.4% of M5 / M6 / M7, signal 4.1% /  pass-2
-                       9.5% / 0.6%, reserved 33.3% of M7 free
-vt-mix         pass    SLVT 0%, LVT 82.07%, RVT 17.93%                             pass-2
-utilization    pass                                                                pass-2
-clock-report   fail    clock-tree pin slew up to 197.0 ps at func SS, limit 60 ps   pass-2
-ir-record      fail    12.25% VDD, 12.33% VSS with the strap-end feed              pass-2
-xcheck         pass    no control output unknown after reset                       pass-2
-scan-shift     pass    16 chains shift 64 bits each                                pass-2
-=============  ======  ==========================================================  ======
+==============  ======  ===========================================================  ======
+Check           Result  Figure                                                       Run
+==============  ======  ===========================================================  ======
+check-layers    pass    0 shapes above M7, 0 on reserved M7 tracks                   pass-2
+track-use       pass    power 62.0% / 15.3% / 57.4% of M5 / M6 / M7, signal 4.1% /   pass-2
+                        9.5% / 0.6%, reserved 33.3% of M7 free
+vt-mix          pass    SLVT 0%, LVT 82.07%, RVT 17.93%                              pass-2
+utilization     pass                                                                 pass-2
+clock-report    fail    clock-tree pin slew up to 197.0 ps at func SS, limit 60 ps   pass-2
+ir-record       pass    2.28% VDD, 2.34% VSS with the strap-end feed, against the    ir-4
+                        sign-off's 2.29% and 2.35%
+xcheck          pass    no control output unknown after reset                        pass-2
+scan-shift      pass    16 chains shift 64 bits each                                 pass-2
+check-model     pass    6 models against the block, every port group within 2% or    pass-2
+                        2 ps, largest difference 2.71 ps (ring clock to output, SS)
+check-abstract  pass    247 pins as in the database, M1 to M6 blocked, none of       pass-2
+                        2,589 M7 rectangles on the 378 reserved bands
+check-sdc       pass    6 hand-off SDC time the design and its ports as the          pass-2
+                        committed constraints do, within 0.005 ps
+==============  ======  ===========================================================  ======
+
+Each view check was also run on its bad input, which must fail, and
+each failed for its own reason. The func SS model with 25 ps added to
+the setup of the 16 ``ring_in_data`` pins failed on those 16 figures.
+The abstract with a pin moved and an obstruction on a reserved track
+failed on both, and the func SS SDC with one budget moved by 10 ps
+failed on 129 port figures.
 
 3. Open items
 =============
@@ -163,11 +203,6 @@ clock_report       clock-tree pin slew up to 197.0 ps at func SS on    The trunk
                                                                        sign-off judges register clock pins only, which pass. make
                                                                        stopped at this failure, so the other modes and corners
                                                                        were not run.
-ir_record          12.25% VDD, 12.33% VSS with the strap-end feed at   The script's figure is about five times the sign-off's on    pass-2
-                   66.4 mW                                             the same database. The gap lies in the metal sheet
-                                                                       resistance that the script takes from the platform's RC
-                                                                       table (1.42% on VDD with it scaled by 0.1, in pass-1). It
-                                                                       is not resolved, and the sign-off's figure stands.
 =================  ==================================================  ===========================================================  ======
 
 4. Not run
@@ -176,8 +211,10 @@ ir_record          12.25% VDD, 12.33% VSS with the strap-end feed at   The scrip
 The items below were not run for this draft, or were run only in part.
 
 - ``signoff run --release`` has not been run, since slack is open.
-- The own clock-report ran at func SS alone, and the own checks' bad
-  inputs (``own-checks-bad``) last ran in run pass-1.
+- The own clock-report ran at func SS alone. The own checks' bad
+  inputs (``own-checks-bad``) last ran in run pass-1, except those of
+  the three view checks, which ran on the pass-2 views, and that of the
+  IR record, which ran in run ir-4.
 - A second ECO round on the extracted ECO result has not been run.
 - The sign-off's DRC ran its deck on 150 of the die's 750 windows, with
   the SRAMs as black boxes. LVS traced metal and vias to the cells' pins
@@ -187,8 +224,10 @@ The items below were not run for this draft, or were run only in part.
   shift mode.
 - Power comes from a workload run without cell delays, so glitch power
   is left out. IR drop was analysed at TT only and statically.
-- The Liberty models hold the functional mode only, with no arc on the
-  scan ports.
+- The Liberty models hold the longest clock to output alone, so hold at
+  the block's outputs rests on the output budget of the SDC. The
+  functional models have no arc on the scan ports, which the shift
+  models time.
 - The three-engine bench runs (``make bench-engines3``) are not part of
   ``make signoff`` and were not run in run pass-2.
 
