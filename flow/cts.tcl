@@ -439,16 +439,22 @@ puts "cts: $series_buffers series buffers balance early SRAM clocks"
 # The tree builder meets its slew target on the segments it sizes, but
 # not on the upper nets of wide clusters, behind the clock gates (all
 # ICGx1 from synthesis) or from the port. Every input pin on a clock
-# net is held here to 60 ps at the slow corner. Routed trunk nets ran
-# longer than the M5 estimate and partly on M3, M4 and M7, and one read
-# 90 ps on global-route wires where the estimate gave 55 (a ratio of
-# 1.64 in RC). The check therefore takes M5 with 1.3 times its
-# resistance and capacitance per micron, and the M5 estimate is put back
-# for timing repair.
+# net is held here to 60 ps at the slow corner, on wires estimated as
+# they will be routed. Trunk nets are routed on M5 and M6 but ran longer
+# than the M5 estimate (one read 90 ps on global-route wires where the
+# estimate gave 55, a ratio of 1.64 in RC), so they are judged on M5
+# with 1.3 times its resistance and capacitance per micron. Leaf nets
+# are routed as signals, mostly on M2 to M4, and are judged on the
+# platform's signal wire with the same factor. The M5 estimate is put
+# back for timing repair.
 source [file join [file dirname [info script]] tree_slew.tcl]
-set_wire_rc -clock -resistance [expr {1.3 * 1.93005e-02}] -capacitance [expr {1.3 * 1.71593e-01}]
+set wire_factor 1.3
+set_wire_rc -clock -resistance [expr {$wire_factor * 1.93005e-02}] -capacitance [expr {$wire_factor * 1.71593e-01}]
 estimate_parasitics -placement
-repair_tree_slew 60 clkbuf_slew
+repair_tree_slew 60 clkbuf_slew trunk
+set_wire_rc -clock -resistance [expr {$wire_factor * 3.23151e-02}] -capacitance [expr {$wire_factor * 1.73323e-01}]
+estimate_parasitics -placement
+repair_tree_slew 60 clkbuf_leaf_slew leaf
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 

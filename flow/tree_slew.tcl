@@ -26,10 +26,27 @@ proc tree_net_driver {net} {
     return ""
 }
 
-proc slow_tree_nets {target} {
+# A leaf net drives a register or macro clock pin, and a trunk net only
+# tree buffers and clock gates.
+proc is_leaf_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {![string match BUF* $master] && ![string match ICG* $master]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+proc slow_tree_nets {target {kind all}} {
     set found {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        if {$kind ne "all" && [is_leaf_net $net] != ($kind eq "leaf")} {
             continue
         }
         set worst 0
@@ -122,13 +139,13 @@ proc add_tree_repeater {net name} {
 
 # Sizing and repeaters go in separate rounds, because the parasitics
 # must be brought up to date between them.
-proc repair_tree_slew {target prefix} {
+proc repair_tree_slew {target prefix kind} {
     set block [ord::get_db_block]
     set resized 0
     set repeaters 0
     for {set round 0} {$round < 12} {incr round} {
-        set slow [slow_tree_nets $target]
-        puts "tree_slew: round $round, [dict size $slow] clock nets over $target ps"
+        set slow [slow_tree_nets $target $kind]
+        puts "tree_slew: $kind nets, round $round, [dict size $slow] over $target ps"
         if {![dict size $slow]} {
             break
         }
@@ -157,5 +174,5 @@ proc repair_tree_slew {target prefix} {
         }
         tree_parasitics
     }
-    puts "tree_slew: $resized clock drivers sized up and $repeaters repeaters added, [dict size [slow_tree_nets $target]] nets left over $target ps"
+    puts "tree_slew: $kind nets, $resized clock drivers sized up and $repeaters repeaters added, [dict size [slow_tree_nets $target $kind]] nets left over $target ps"
 }
