@@ -7,9 +7,9 @@
 
 BACKEND_COMMON := flow/setup.tcl flow/stage_figures.tcl $(SDC_FILES)
 VIEW_CORNERS   := SS TT FF
-# The hand-off takes the ECO result. HANDOFF_FROM=6_final hands off the
-# finished route instead.
-HANDOFF_FROM   ?= 7_eco
+# The hand-off takes the second ECO round. HANDOFF_FROM=7_eco hands off
+# the first round, and HANDOFF_FROM=6_final the finished route.
+HANDOFF_FROM   ?= 8_eco
 VIEWS_DIR      := $(RUN_DIR)/views
 FINAL_DIR      := $(RUN_DIR)/final
 FINAL_FILES    := odb gds v spef def
@@ -18,14 +18,19 @@ FINAL_FILES    := odb gds v spef def
 # Stage inputs
 # ------------------------------------------------------------------
 
-$(eval $(call stage_inputs,$(RUN_DIR)/4_cts.inputs,$(BACKEND_COMMON) flow/cts.tcl $(RUN_DIR)/3_place.odb,THREADS=$(THREADS)))
-$(eval $(call stage_inputs,$(RUN_DIR)/5_route.inputs,$(BACKEND_COMMON) flow/route.tcl $(RUN_DIR)/4_cts.odb,THREADS=$(THREADS)))
+$(eval $(call stage_inputs,$(RUN_DIR)/4_cts.inputs,$(BACKEND_COMMON) flow/cts.tcl flow/tree_slew.tcl flow/scan_order.tcl $(RUN_DIR)/3_place.odb,THREADS=$(THREADS)))
+$(eval $(call stage_inputs,$(RUN_DIR)/5_route.inputs,$(BACKEND_COMMON) flow/route.tcl flow/tree_slew.tcl $(RUN_DIR)/4_cts.odb,THREADS=$(THREADS)))
 $(eval $(call stage_inputs,$(RUN_DIR)/6_final.inputs,$(BACKEND_COMMON) flow/finish.tcl $(RUN_DIR)/5_route.odb $(PLATFORM_STAMP),THREADS=$(THREADS)))
-$(eval $(call stage_inputs,$(RUN_DIR)/7_eco_route.inputs,$(BACKEND_COMMON) flow/eco.tcl flow/eco_route.tcl flow/eco_stops.txt $(RUN_DIR)/6_final.odb $(RUN_DIR)/6_final.spef,THREADS=$(THREADS)))
+$(eval $(call stage_inputs,$(RUN_DIR)/7_eco_route.inputs,$(BACKEND_COMMON) flow/eco.tcl flow/eco_tree.tcl flow/tree_slew.tcl flow/eco_place.tcl flow/eco_route.tcl $(RUN_DIR)/6_final.odb $(RUN_DIR)/6_final.spef,THREADS=$(THREADS)))
 $(eval $(call stage_inputs,$(RUN_DIR)/7_eco.inputs,$(BACKEND_COMMON) flow/finish.tcl $(RUN_DIR)/7_eco_route.odb $(PLATFORM_STAMP),THREADS=$(THREADS)))
+$(eval $(call stage_inputs,$(RUN_DIR)/8_eco_route.inputs,$(BACKEND_COMMON) flow/eco_hold.tcl flow/eco_place.tcl flow/eco_route.tcl $(RUN_DIR)/7_eco.odb $(RUN_DIR)/7_eco.spef,THREADS=$(THREADS)))
+$(eval $(call stage_inputs,$(RUN_DIR)/8_eco.inputs,$(BACKEND_COMMON) flow/finish.tcl $(RUN_DIR)/8_eco_route.odb $(PLATFORM_STAMP),THREADS=$(THREADS)))
 $(eval $(call stage_inputs,$(FINAL_DIR)/handoff.inputs,$(RUN_DIR)/$(HANDOFF_FROM).gds,HANDOFF_FROM=$(HANDOFF_FROM)))
-$(eval $(call stage_inputs,$(VIEWS_DIR)/abstract.inputs,flow/setup.tcl flow/views.tcl $(SDC_FILES) $(FINAL_DIR)/tanaro_cls.gds,HANDOFF_FROM=$(HANDOFF_FROM)))
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call stage_inputs,$(VIEWS_DIR)/model_$(corner).inputs,flow/setup.tcl flow/views.tcl $(SDC_FILES) $(FINAL_DIR)/tanaro_cls.gds,HANDOFF_FROM=$(HANDOFF_FROM))))
+VIEW_MODES     := func shift
+VIEW_NAMES     := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+$(eval $(call stage_inputs,$(VIEWS_DIR)/layout.inputs,flow/setup.tcl flow/views.tcl flow/stack.tcl $(PLATFORM_STAMP) $(FINAL_DIR)/tanaro_cls.gds,HANDOFF_FROM=$(HANDOFF_FROM)))
+$(foreach view,$(VIEW_NAMES),$(eval $(call stage_inputs,$(VIEWS_DIR)/sdc_$(view).inputs,flow/setup.tcl flow/views.tcl $(SDC_FILES) $(FINAL_DIR)/tanaro_cls.gds,HANDOFF_FROM=$(HANDOFF_FROM))))
+$(foreach view,$(VIEW_NAMES),$(eval $(call stage_inputs,$(VIEWS_DIR)/model_$(view).inputs,flow/setup.tcl flow/views.tcl $(VIEWS_DIR)/tanaro_cls_$(view).sdc $(FINAL_DIR)/tanaro_cls.gds,HANDOFF_FROM=$(HANDOFF_FROM))))
 
 # ------------------------------------------------------------------
 # Clock tree
@@ -66,30 +71,45 @@ $(RUN_DIR)/6_final.odb $(RUN_DIR)/6_final.spef: $(RUN_DIR)/6_final.gds
 # ECO
 # ------------------------------------------------------------------
 
-# The ECO repairs the finished database and is finished again under
-# the name 7_eco. Hand-off then takes it with HANDOFF_FROM=7_eco.
+# The first round (eco.tcl) repairs the finished route and is finished
+# again as 7_eco. The second round (eco_hold.tcl) repairs hold on the
+# extracted 7_eco and is finished again as 8_eco, which the hand-off
+# takes.
 .PHONY: eco
-eco: $(RUN_DIR)/7_eco.gds
+eco: $(RUN_DIR)/8_eco.gds
 
 # Each route attempt starts from the placed ECO in a session of its own.
-# An attempt that stops with DRT-1231 names its pin in 7_eco_route.stops
-# and exits with 3, and the next one frees the nets around that pin.
+# An attempt that stops with DRT-1231 names its pin in the stage's stops
+# file and exits with 3, and the next one frees the nets around that pin.
 ECO_ROUTE_ATTEMPTS := 12
 
-$(RUN_DIR)/7_eco_route.odb: $(RUN_DIR)/7_eco_route.inputs
-	ECO_FROM=6_final $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/7_eco_place.log
-	rm -f $(RUN_DIR)/7_eco_route.stops $(LOG_DIR)/7_eco_route_*.log
+define eco_route_attempts
+	rm -f $(RUN_DIR)/$(1)_route.stops $(LOG_DIR)/$(1)_route_*.log
 	for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
 	    status=0; \
-	    $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(LOG_DIR)/7_eco_route_$$attempt.log || status=$$?; \
+	    ECO_TO=$(1) $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(LOG_DIR)/$(1)_route_$$attempt.log || status=$$?; \
 	    [ $$status -eq 3 ] || exit $$status; \
 	done; \
-	echo "eco: the route still stops with DRT-1231 after $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1
+	echo "eco: the route of $(1) still stops with DRT-1231 after $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1
+endef
+
+$(RUN_DIR)/7_eco_route.odb: $(RUN_DIR)/7_eco_route.inputs
+	ECO_FROM=6_final ECO_TO=7_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/7_eco_place.log
+	$(call eco_route_attempts,7_eco)
 
 $(RUN_DIR)/7_eco.gds: $(RUN_DIR)/7_eco.inputs
 	FINISH_FROM=7_eco_route FINISH_TO=7_eco $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/7_eco.log
 
 $(RUN_DIR)/7_eco.odb $(RUN_DIR)/7_eco.spef: $(RUN_DIR)/7_eco.gds
+
+$(RUN_DIR)/8_eco_route.odb: $(RUN_DIR)/8_eco_route.inputs
+	ECO_FROM=7_eco ECO_TO=8_eco $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(LOG_DIR)/8_eco_place.log
+	$(call eco_route_attempts,8_eco)
+
+$(RUN_DIR)/8_eco.gds: $(RUN_DIR)/8_eco.inputs
+	FINISH_FROM=8_eco_route FINISH_TO=8_eco $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/8_eco.log
+
+$(RUN_DIR)/8_eco.odb $(RUN_DIR)/8_eco.spef: $(RUN_DIR)/8_eco.gds
 
 # ------------------------------------------------------------------
 # Hand-off database
@@ -111,12 +131,32 @@ $(foreach ext,$(filter-out gds,$(FINAL_FILES)),$(FINAL_DIR)/tanaro_cls.$(ext)): 
 # Hand-off views
 # ------------------------------------------------------------------
 
-# Each Liberty model is written in a session of its own.
-.PHONY: views
-views: $(VIEWS_DIR)/tanaro_cls.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/tanaro_cls_$(corner).lib)
+# One session writes the abstract, the netlists and the copies, and
+# its last file, the layer map, stands for them. Each mode and corner
+# then has a session that resolves the port budgets into the hand-off
+# SDC and one that writes the Liberty model from that SDC.
+VIEW_SDCS   := $(foreach view,$(VIEW_NAMES),$(VIEWS_DIR)/tanaro_cls_$(view).sdc)
+VIEW_MODELS := $(foreach view,$(VIEW_NAMES),$(VIEWS_DIR)/tanaro_cls_$(view).lib)
+VIEW_LAYOUT := $(addprefix $(VIEWS_DIR)/,tanaro_cls.lef tanaro_cls.v tanaro_cls_physical.v tanaro_cls.gds tanaro_cls.spef asap7_7m.lyt stack.tcl)
 
-$(VIEWS_DIR)/tanaro_cls.lef: $(VIEWS_DIR)/abstract.inputs
-	$(OPENROAD) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_abstract.log
+.PHONY: views
+views: $(VIEWS_DIR)/tanaro_cls.layermap $(VIEW_SDCS) $(VIEW_MODELS) $(VIEWS_DIR)/README.rst
+
+$(VIEWS_DIR)/tanaro_cls.layermap: $(VIEWS_DIR)/layout.inputs
+	@mkdir -p $(LOG_DIR)
+	$(OPENROAD) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_layout.log
+
+$(VIEW_LAYOUT): $(VIEWS_DIR)/tanaro_cls.layermap
+
+$(VIEWS_DIR)/tanaro_cls_%.sdc: $(VIEWS_DIR)/sdc_%.inputs
+	@mkdir -p $(LOG_DIR)
+	VIEW_STEP=sdc VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	    $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_sdc_$*.log
 
 $(VIEWS_DIR)/tanaro_cls_%.lib: $(VIEWS_DIR)/model_%.inputs
-	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_model_$*.log
+	@mkdir -p $(LOG_DIR)
+	VIEW_STEP=model VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	    $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_model_$*.log
+
+$(VIEWS_DIR)/README.rst: doc/views.rst
+	cp $< $@

@@ -6,8 +6,10 @@ suppress_message STA 1212
 set analysis_corners {SS FF}
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] stage_figures.tcl]
+source [file join [file dirname [info script]] eco_place.tcl]
 
 set source_stage [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "6_final"}]
+set eco_stage    [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "7_eco"}]
 load_stage $run_dir/$source_stage.odb
 foreach corner $analysis_corners {
     read_spef -corner $corner $run_dir/$source_stage.spef
@@ -21,7 +23,7 @@ set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M5-M6
 set_global_routing_layer_adjustment M2-M7 0.25
 
-set eco_report $report_dir/eco.rpt
+set eco_report $report_dir/${eco_stage}_repair.rpt
 report_worst_slack -max > $eco_report
 report_worst_slack -min >> $eco_report
 report_tns >> $eco_report
@@ -30,20 +32,19 @@ report_tns >> $eco_report
 # Cells before the ECO
 # ------------------------------------------------------------------
 
-# Fill stays in place here, and only the fill around new and resized
-# cells is taken out before they are legalized (below). eco-1 to eco-4
-# took out every filler and decap and placed them again before the
-# detailed route, and each stopped on a pin without access point.
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+# Fill stays in place, and only the fill around new and resized cells
+# is taken out before they are legalized (eco_place.tcl), so that the
+# kept wires keep the neighbours that they were routed beside.
+set before [eco_cells $block]
 
 # ------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------
 
 global_route -start_incremental
+
+# Tree nets over the slew target on the extracted wires
+source [file join [file dirname [info script]] eco_tree.tcl]
 
 # Clock pins over the slew target on the extracted wires get a buffer
 # of their own at their centroid, fed from their leaf net. The target
@@ -288,235 +289,31 @@ set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R *_ASAP7_75t_R}]
 hide_synchronizer_hold
 repair_timing -hold -hold_margin 8 -max_buffer_percent 10
-repair_shift_hold 8 5
-show_synchronizer_hold $report_dir/eco_synchronizer_hold.rpt
+eco_constraints shift
+repair_timing -hold -hold_margin 8 -max_buffer_percent 5
+eco_constraints func
+show_synchronizer_hold $report_dir/${eco_stage}_synchronizer_hold.rpt
 set_dont_use $dont_use_cells
 
 # ------------------------------------------------------------------
-# Legalize the changed cells only
+# Legalize and release the nets to route
 # ------------------------------------------------------------------
 
-# Fill within 4 um of a new or resized cell is taken out, so that the
-# legalizer finds free sites beside it. Fill elsewhere, decaps
-# included, keeps its place next to the wires that stay.
-set fill_window [expr {4 * $dbu}]
-set fill_bucket [expr {5 * $dbu}]
-set fill_cells {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
-        continue
-    }
-    set box [$inst getBBox]
-    dict lappend fill_cells "[expr {[$box xMin] / $fill_bucket}],[expr {[$box yMin] / $fill_bucket}]" \
-        [list [$inst getName] $inst]
-}
-set removed_fill {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] getType] eq "CORE_SPACER" || [[$inst getMaster] isBlock]} {
-        continue
-    }
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq $master} {
-        continue
-    }
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $fill_window}]
-    set y0 [expr {[$box yMin] - $fill_window}]
-    set x1 [expr {[$box xMax] + $fill_window}]
-    set y1 [expr {[$box yMax] + $fill_window}]
-    for {set bx [expr {$x0 / $fill_bucket - 1}]} {$bx <= $x1 / $fill_bucket} {incr bx} {
-        for {set by [expr {$y0 / $fill_bucket - 1}]} {$by <= $y1 / $fill_bucket} {incr by} {
-            if {![dict exists $fill_cells "$bx,$by"]} {
-                continue
-            }
-            foreach entry [dict get $fill_cells "$bx,$by"] {
-                lassign $entry fill_name fill
-                if {[dict exists $removed_fill $fill_name]} {
-                    continue
-                }
-                set fill_box [$fill getBBox]
-                if {[$fill_box xMax] < $x0 || [$fill_box xMin] > $x1 || [$fill_box yMax] < $y0 || [$fill_box yMin] > $y1} {
-                    continue
-                }
-                dict set removed_fill $fill_name [list [$fill getMaster] [$fill getLocation] [$fill getOrient]]
-                odb::dbInst_destroy $fill
-            }
-        }
-    }
-}
-puts "eco: [dict size $removed_fill] fill cells taken out around new and resized cells"
-
-# Unchanged cells are locked around the legalizer, so only new and
-# resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [$inst isFixed] || [[$inst getMaster] isBlock]} {
-        continue
-    }
-    if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-
-# Repeaters on long wires can land over a macro, and the legalizer
-# needs the reach to leave it.
-set legalize_reach {500 200}
-detailed_placement -max_displacement $legalize_reach
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-# Fill that the legalized cells leave free goes back exactly where it
-# was, since the kept wires were routed beside it and a decap placed
-# afresh brings M1 shapes of its own. The remaining gaps are filled in
-# finish.tcl, after routing, with plain fillers only.
-set moved_boxes {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[[$inst getMaster] getType] eq "CORE_SPACER" || [[$inst getMaster] isBlock]} {
-        continue
-    }
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        continue
-    }
-    set box [$inst getBBox]
-    for {set bx [expr {[$box xMin] / $fill_bucket}]} {$bx <= [$box xMax] / $fill_bucket} {incr bx} {
-        for {set by [expr {[$box yMin] / $fill_bucket}]} {$by <= [$box yMax] / $fill_bucket} {incr by} {
-            dict lappend moved_boxes "$bx,$by" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-}
-set restored_fill 0
-dict for {fill_name entry} $removed_fill {
-    lassign $entry master location orient
-    lassign $location x0 y0
-    set x1 [expr {$x0 + [$master getWidth]}]
-    set y1 [expr {$y0 + [$master getHeight]}]
-    set free 1
-    for {set bx [expr {$x0 / $fill_bucket}]} {$bx <= $x1 / $fill_bucket && $free} {incr bx} {
-        for {set by [expr {$y0 / $fill_bucket}]} {$by <= $y1 / $fill_bucket && $free} {incr by} {
-            if {![dict exists $moved_boxes "$bx,$by"]} {
-                continue
-            }
-            foreach box [dict get $moved_boxes "$bx,$by"] {
-                lassign $box mx0 my0 mx1 my1
-                if {$mx0 < $x1 && $mx1 > $x0 && $my0 < $y1 && $my1 > $y0} {
-                    set free 0
-                    break
-                }
-            }
-        }
-    }
-    if {$free} {
-        set fill [odb::dbInst_create $block $master $fill_name]
-        $fill setOrient $orient
-        $fill setLocation $x0 $y0
-        $fill setPlacementStatus PLACED
-        incr restored_fill
-    }
-}
-puts "eco: $restored_fill of [dict size $removed_fill] fill cells back in place"
-global_connect
-check_placement -verbose
-
-# Every net on a new, resized or moved cell loses its wires, so the
-# router connects it afresh.
-set touched {}
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[[$inst getMaster] isBlock]} {
-        continue
-    }
-    if {[dict exists $before $name]} {
-        lassign [dict get $before $name] master location
-        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
-            continue
-        }
-    }
-    lappend changed $name
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-
-# A new or moved cell can cover the access points of its neighbours'
-# pins, and the router then stops with DRT-1231 on a net the ECO did
-# not touch. The nets of every cell within reach of a changed one are
-# therefore rerouted too. Cells are found through buckets of 5 um.
-set dbu [$block getDbUnitsPerMicron]
-# A neighbour's net with many pins is left routed: rerouted whole, its
-# far pins need access points again among wires that stay, and eco-1
-# and eco-2 stopped on such pins (SE pins of scan_en nets, DRT-1231).
-set bucket [expr {5 * $dbu}]
-set reach  [expr {1 * $dbu}]
-set neighbour_net_pins 8
-set buckets {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    for {set bx [expr {[$box xMin] / $bucket}]} {$bx <= [$box xMax] / $bucket} {incr bx} {
-        for {set by [expr {[$box yMin] / $bucket}]} {$by <= [$box yMax] / $bucket} {incr by} {
-            dict lappend buckets "$bx,$by" $inst
-        }
-    }
-}
-set neighbours 0
-foreach name $changed {
-    set box [[$block findInst $name] getBBox]
-    set x0 [expr {[$box xMin] - $reach}]
-    set y0 [expr {[$box yMin] - $reach}]
-    set x1 [expr {[$box xMax] + $reach}]
-    set y1 [expr {[$box yMax] + $reach}]
-    for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
-        for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
-            if {![dict exists $buckets "$bx,$by"]} {
-                continue
-            }
-            foreach other [dict get $buckets "$bx,$by"] {
-                set other_box [$other getBBox]
-                if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
-                    continue
-                }
-                foreach iterm [$other getITerms] {
-                    set net [$iterm getNet]
-                    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]
-                        && [llength [$net getITerms]] <= $neighbour_net_pins} {
-                        dict set touched [$net getName] $net
-                        incr neighbours
-                    }
-                }
-            }
-        }
-    }
-}
-foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-report_vt_mix $report_dir/eco_vt_mix.rpt
-set handle [open $eco_report a]
+lassign [eco_legalize $block $before] removed_fill restored_fill
+lassign [eco_release_nets $block $before] changed rerouted
+report_vt_mix $report_dir/${eco_stage}_repair_vt_mix.rpt
 set added 0
 foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} {
         incr added
     }
 }
-puts $handle "cells: $added added, [llength $changed] changed, [dict size $removed_fill] fill cells taken out and $restored_fill put back, [dict size $touched] nets rerouted ($neighbours beside changed cells)"
+set handle [open $eco_report a]
+puts $handle "cells: $added added, $changed changed, $removed_fill fill cells taken out and $restored_fill put back, $rerouted nets rerouted"
 close $handle
 
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${eco_stage}_congestion.rpt
 
 # The router runs in eco_route.tcl, in a session of its own for each
 # attempt, so that every attempt starts from this database.
-write_db $run_dir/7_eco_placed.odb
+write_db $run_dir/${eco_stage}_placed.odb

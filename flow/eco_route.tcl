@@ -4,33 +4,123 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage $run_dir/7_eco_placed.odb
+set eco_stage [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "7_eco"}]
+load_stage $run_dir/${eco_stage}_placed.odb
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M5-M6
-set eco_report $report_dir/eco.rpt
+set eco_report $report_dir/${eco_stage}_repair.rpt
+
+# ------------------------------------------------------------------
+# Wires that end on a pin at a gcell line
+# ------------------------------------------------------------------
+
+# The detailed router works in tiles of 7 gcells, shifted from one
+# iteration to the next, and a wire that it cuts at a tile edge ends on
+# a gcell line. Where such an end, or a via, lands on a pin that spans
+# the line, the kept wire makes the pin a terminal of the tile on that
+# side whenever a tile edge lies on the line, whatever side its access
+# points are on. The router keeps only the access points inside the
+# tile and stops with DRT-1231 when none is left. Every stop of eco-1 to
+# eco-9 was such a pin (SE of key_q[31]_reg: a kept M2 end at x 107.730
+# um, the edge of the first iteration's tiles, and the access point at
+# x 108.729 um). The nets of all such pins lose their wires here.
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set line_x {}
+set line_y {}
+foreach x $grid_x {
+    dict set line_x $x 1
+}
+foreach y $grid_y {
+    dict set line_y $y 1
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set line_nets {}
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+    }
+
+    # Wire ends cut square and vias, on a gcell line
+    set ends {}
+    set layer ""
+    set point {}
+    $decoder begin [$net getWire]
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode <= $odb::dbWireDecoder_VWIRE} {
+            set layer [[$decoder getLayer] getName]
+        } elseif {$opcode == $odb::dbWireDecoder_POINT} {
+            set point [lrange [$decoder getPoint] 0 1]
+        } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+            lassign [$decoder getPoint_ext] x y extension
+            set point [list $x $y]
+            if {$extension == 0} {
+                lappend ends [list $layer $x $y]
+            }
+        } elseif {$opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA} {
+            set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+            lappend ends [list [[$via getBottomLayer] getName] {*}$point] \
+                [list [[$via getTopLayer] getName] {*}$point]
+            set layer [[$via getTopLayer] getName]
+        }
+    }
+    set ends [lmap end $ends {
+        lassign $end layer x y
+        if {![dict exists $line_x $x] && ![dict exists $line_y $y]} {
+            continue
+        }
+        set end
+    }]
+    if {![llength $ends]} {
+        continue
+    }
+
+    # Pins under those ends. The SRAM pins are left out: 44 kept wires
+    # end on them at a gcell line in pass-2's placed ECO, and none has
+    # stopped a route.
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            continue
+        }
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry pin_layer box
+            foreach end $ends {
+                lassign $end layer x y
+                if {$layer eq [$pin_layer getName] && $x >= [$box xMin] && $x <= [$box xMax]
+                    && $y >= [$box yMin] && $y <= [$box yMax]} {
+                    dict set line_nets [$net getName] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] $layer [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]"
+                }
+            }
+        }
+    }
+}
+set handle [open $report_dir/${eco_stage}_line_pins.rpt w]
+dict for {name pin} $line_nets {
+    puts $handle "$name $pin"
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+}
+close $handle
+puts "eco_route: [dict size $line_nets] nets with a wire end on a pin at a gcell line freed"
 
 # ------------------------------------------------------------------
 # Nets freed after earlier stops
 # ------------------------------------------------------------------
 
-# The router can stop with DRT-1231 (a pin without access point) on a
-# pin whose net kept its wires. In eco-1 to eco-9 each such pin was on a
-# net that kept its wires (often a scan_en net of up to 79 pins), and no
-# cell around it had changed. With that cell's nets routed afresh, a
-# trial route went past the pin. Every attempt therefore starts from the
-# placed ECO, frees every net of each cell named by an earlier stop,
-# whatever its size, and the nets of up to 8 pins of the cells within
-# 1 um of it. A stopped route leaves partial wires behind, which is why
-# the attempt does not go on in the same session.
-# The pins in eco_stops.txt stopped eco-7 to eco-9 on this design, in
-# that order, so they are freed from the first attempt on.
-set stops [read_list [file join [file dirname [info script]] eco_stops.txt]]
-set known [llength $stops]
-set stops_file $run_dir/7_eco_route.stops
+# A pin that still stops an attempt with DRT-1231 is named in the stops
+# file, and the next attempt starts from the placed ECO again with every
+# net of its cell, whatever its size, and the nets of up to 8 pins of
+# the cells within 1 um of it freed. A stopped route leaves partial
+# wires behind, which is why the attempt does not go on in the same
+# session.
+set stops_file $run_dir/${eco_stage}_route.stops
+set stops {}
 if {[file exists $stops_file]} {
-    lappend stops {*}[read_list $stops_file]
+    set stops [read_list $stops_file]
 }
-set attempt [expr {[llength $stops] - $known + 1}]
+set attempt [expr {[llength $stops] + 1}]
 
 set reach [expr {1 * [$block getDbUnitsPerMicron]}]
 set neighbour_net_pins 8
@@ -62,7 +152,7 @@ foreach pin_name $stops {
         }
     }
 }
-puts "eco_route: attempt $attempt, nets freed around [llength $stops] pins, [dict size $freed] nets"
+puts "eco_route: attempt $attempt, [dict size $freed] nets freed around [llength $stops] pins of earlier stops"
 
 # ------------------------------------------------------------------
 # Detailed route
@@ -70,7 +160,7 @@ puts "eco_route: attempt $attempt, nets freed around [llength $stops] pins, [dic
 
 set route_log ""
 set route_command [list detailed_route \
-    -output_drc $report_dir/eco_drt_violations.rpt \
+    -output_drc $report_dir/${eco_stage}_drt_violations.rpt \
     -droute_end_iter 64 \
     -verbose 1]
 if {[catch {tee -variable route_log $route_command} message]} {
@@ -85,14 +175,14 @@ if {[catch {tee -variable route_log $route_command} message]} {
 }
 
 set violations [detailed_route_num_drvs]
-set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.rpt]
+set antenna_nets [check_antennas -report_file $report_dir/${eco_stage}_antennas.rpt]
 
 # ------------------------------------------------------------------
 # Checkpoint
 # ------------------------------------------------------------------
 
 set handle [open $eco_report a]
-puts $handle "detailed route: attempt $attempt, nets freed around [llength $stops] pins ($known known before the run): [join $stops {, }]"
+puts $handle "detailed route: attempt $attempt, [dict size $line_nets] nets with a wire end on a pin at a gcell line freed, [dict size $freed] nets freed around [llength $stops] pins of earlier stops [join $stops {, }]"
 puts $handle "routing violations: $violations, antenna nets: $antenna_nets"
 close $handle
 puts [exec cat $eco_report]
@@ -101,7 +191,7 @@ puts [exec cat $eco_report]
 # A database with violations is kept under another name, so that make
 # does not take it for a finished stage.
 if {$violations > 0 || $antenna_nets > 0} {
-    write_db $run_dir/7_eco_route_violations.odb
+    write_db $run_dir/${eco_stage}_route_violations.odb
     error "eco_route: $violations routing violations and $antenna_nets antenna nets remain"
 }
-write_db $run_dir/7_eco_route.odb
+write_db $run_dir/${eco_stage}_route.odb

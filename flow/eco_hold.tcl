@@ -1,0 +1,86 @@
+# ------------------------------------------------------------------
+# eco_hold.tcl : hold ECO on the extracted ECO result
+# ------------------------------------------------------------------
+
+suppress_message STA 1212
+set analysis_corners {SS FF}
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] stage_figures.tcl]
+source [file join [file dirname [info script]] eco_place.tcl]
+
+set source_stage [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "7_eco"}]
+set eco_stage    [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "8_eco"}]
+load_stage $run_dir/$source_stage.odb
+foreach corner $analysis_corners {
+    read_spef -corner $corner $run_dir/$source_stage.spef
+}
+set ::clock_tree_built 1
+read_constraints func
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+set_routing_layers -signal M2-M7 -clock M5-M6
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# ------------------------------------------------------------------
+# Hold repair
+# ------------------------------------------------------------------
+
+proc report_slack {handle label mode} {
+    puts $handle [format "%-8s %-5s setup %8.2f ps  hold %8.2f ps" $label $mode \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+set eco_report $report_dir/${eco_stage}_repair.rpt
+set handle [open $eco_report w]
+set before [eco_cells $block]
+
+# The first round repaired hold to 8 ps on the finished route's
+# parasitics (8.3 ps worst in its view) and read -7.4 ps at FF on
+# u_merge.transfer_q[46] once routed and extracted. This round therefore
+# repairs to 15 ps on the extracted ECO result, in both modes, and
+# setup keeps 10 ps at SS. Note that a net which a new buffer splits
+# keeps its extracted wire in this view, so its driver can speed up
+# once the round is extracted. On pass-2's database the QN net of
+# u_subset2.g_engine[1].u_engine.ram_address_q[7]_reg lost its far SI
+# load this way, and hold at the SRAM pin behind it went from 15.0 to
+# 5.4 ps.
+set hold_margin  15
+set setup_margin 10
+global_route -start_incremental
+unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R *_ASAP7_75t_R}]
+hide_synchronizer_hold
+report_slack $handle before func
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 5
+eco_constraints shift
+report_slack $handle before shift
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 5
+report_slack $handle repaired shift
+eco_constraints func
+report_slack $handle repaired func
+show_synchronizer_hold $report_dir/${eco_stage}_synchronizer_hold.rpt
+set_dont_use $dont_use_cells
+close $handle
+
+# ------------------------------------------------------------------
+# Legalize and release the nets to route
+# ------------------------------------------------------------------
+
+lassign [eco_legalize $block $before] removed_fill restored_fill
+lassign [eco_release_nets $block $before] changed rerouted
+report_vt_mix $report_dir/${eco_stage}_repair_vt_mix.rpt
+set added 0
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        incr added
+    }
+}
+set handle [open $eco_report a]
+puts $handle "cells: $added added, $changed changed, $removed_fill fill cells taken out and $restored_fill put back, $rerouted nets rerouted"
+close $handle
+
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${eco_stage}_congestion.rpt
+
+# The router runs in eco_route.tcl, in a session of its own for each
+# attempt, so that every attempt starts from this database.
+write_db $run_dir/${eco_stage}_placed.odb
