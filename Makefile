@@ -190,7 +190,7 @@ sources: $(RUN_DIR)/reports/ir_estimate.rpt
 
 # The whole sign-off writes its figures to runs/signoff.csv, and the
 # project's own checks run even when the command fails.
-signoff: handoff views
+signoff: handoff views routed-image
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out $(SIGNOFF_OUT)/$(DESIGN) || status=$$?; \
 	$(MAKE) own-checks || status=1; \

@@ -160,3 +160,14 @@ $(VIEWS_DIR)/tanaro_cls_%.lib: $(VIEWS_DIR)/model_%.inputs
 
 $(VIEWS_DIR)/README.rst: doc/views.rst
 	cp $< $@
+
+# ------------------------------------------------------------------
+# Layout picture
+# ------------------------------------------------------------------
+
+# The README shows the hand-off GDS, copied to doc/images by hand.
+.PHONY: routed-image
+routed-image: $(RUN_DIR)/reports/routed.png
+
+$(RUN_DIR)/reports/routed.png: $(FINAL_DIR)/tanaro_cls.gds flow/routed_image.py
+	$(PYTHON_EXE) flow/routed_image.py $< $@
