@@ -286,11 +286,14 @@ The core clock enters at the middle of the south edge. The tree is built
 from the data flow. The SRAM clock pins are taken off the macro tree and
 hung on the register tree next to their engine or compare registers, so
 the three-cycle loops and the SRAM hold checks see local skew only. The
-trunk uses M5 and M6 at the default width with double spacing and never
-M7, since the kit's DRC deck rejects even multiples of the minimum width
-on M5 and M6 (M5.W.3, M6.W.3). The ring clock has a small tree of its own
-near the north edge. The SDC is read again after the tree, and setup and
-hold are repaired at SS and FF.
+trunk is routed on M5 and M6 at the default width with double spacing,
+since the kit's DRC deck rejects even multiples of the minimum width on
+M5 and M6 (M5.W.3, M6.W.3), and leaf nets are routed as signals. The
+detailed router is free to leave those layers, and on pass-3's finished
+route it took 143 um of M7 on 45 of the 1,462 clock nets, away from the
+reserved tracks. The ring clock has a small tree of its own near the
+north edge. The SDC is read again after the tree, and setup and hold are
+repaired at SS and FF.
 
 The kit holds register clock pins to 60 ps of transition at the typical
 corner. The clock-path limit of the constraints is derived from it below.
