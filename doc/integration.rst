@@ -526,22 +526,16 @@ DRC and LVS decks apply unchanged.
 10. Known limits and open items
 ===============================
 
-The block is not signed off. Run pass-2 gave SIGNOFF OPEN, with slack
-the only open check of the sign-off. The open items of the pending list
-are the following.
+The block is not signed off. Run pass-3 gave SIGNOFF OPEN, with
+electrical the only open check of the sign-off. The open item of the
+pending list is the following.
 
 =================  ==============================================================================
-Item               State (run pass-2)
+Item               State (run pass-3)
 =================  ==============================================================================
-slack              hold -20.0 ps in shift at SS (-13.0 ps TT, -7.5 ps FF on 8 endpoints), from
-                   ``scan_in[11]`` to the SI pin of its first flip-flop, so a minimum outside
-                   delay of 20.1 ps on ``scan_in[11]`` would cover that path at SS; functional
-                   hold -7.1 ps at FF on 7 endpoints inside the block, worst
-                   ``u_subset0.u_compare.best_q[46]`` to ``u_merge.transfer_q[46]``; setup met
-                   with +46.0 ps at SS
-clock_report       the project's own check reads clock-tree pin slew up to 197.0 ps at func SS on
-                   213 trunk and leaf buffer inputs, against 60 ps at every pin and corner; it
-                   ran at func SS only
+electrical         slew over Liberty's 320 ps at 5 scan port nets in both modes, up to 0.600 ns
+                   at SS at the SI pin of chain 13's first flip-flop, and at the output buffer
+                   of ``scan_out[15]``
 =================  ==============================================================================
 
 The chip should also know the limits below.
@@ -556,9 +550,8 @@ The chip should also know the limits below.
   at 0 only, and ``scan_out`` was not compared.
 - One set of RC rules serves every corner, so the slow and fast
   corners differ in their cells alone.
-- The ECO of run pass-2 routed only with the nets around five known pins
-  freed before routing. Why the router found no access point on them is
-  not known.
+- Setup is met with +14.7 ps and hold with +6.8 ps at the worst mode
+  and corner (run pass-3), less margin than pass-2's +46.0 ps of setup.
 
 11. Generated tables
 ====================
@@ -580,9 +573,9 @@ Its defaults read ``build/tanaro_cls/views``,
 ``build/signoff/tanaro_cls``. The script stops with a message, and
 leaves the tables as they were, when a file, a pin, an arc, a port
 figure, a reference arrival, a feed point or a figure that it needs is
-missing. The tables of run pass-2 were written from views and a model
-check made with the scripts of commit 449e8c1 on the hand-off database
-of that run.
+missing. The tables were written from run pass-3's views, model check
+and sign-off, at commit 3d50115. Figures in the text that name run
+pass-2 have not been refreshed.
 
 Appendix A. Pin list
 ====================

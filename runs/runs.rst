@@ -43,6 +43,24 @@ eco-8      5763b35   ECO           -           -        -        -         -    
 eco-9      3f12b6c   ECO           -           -        -        -         -           -      ``second_pass.rst``
 eco-10     18a41f7   ECO           +38.1       0        -7.4     -         45,988 (3)  0      ``second_pass.rst``
 pass-2     a2820f7   sign-off      +46.0       0        -20.0    -         45,988 (3)  0      ``second_pass.rst``
+ir-3       16086f4+  IR record     -           -        -        -         -           -      ``ir_grid.rst``
+ir-4       16086f4+  IR record     -           -        -        -         -           -      ``ir_grid.rst``
+scan-1     16086f4   clock tree    +47.9       0        +7.4     -         -           -      ``third_pass.rst``
+scan-3     16086f4+  clock tree    +52.9       0        +7.4     -         -           -      ``third_pass.rst``
+cts-3      506b117+  clock tree    +25.0       0        +6.7     -         -           -      ``third_pass.rst``
+cts-4      c1f2685+  clock tree    +25.0       0        +7.4     -         -           -      ``third_pass.rst``
+grt-4      c1f2685+  global route  -           -        -        1,998     -           -      ``third_pass.rst``
+eco-11     c1f2685+  ECO           +37.1       0        -4.1     -         -           0      ``third_pass.rst``
+eco-12     c1f2685+  ECO           +38.0       0        +5.4     -         -           0      ``third_pass.rst``
+grt-5      0309b8a   global route  -           -        -        -         -           -      ``third_pass.rst``
+grt-6      0309b8a+  global route  -           -        -        -         -           -      ``third_pass.rst``
+cts-6      bb6edeb   clock tree    +1.3        0        +7.4     -         -           -      ``third_pass.rst``
+cts-7      ca39782   clock tree    +1.3        0        +7.4     -         -           -      ``third_pass.rst``
+grt-8      ca39782   global route  +8.5        0        +1.8     1,873     -           -      ``third_pass.rst``
+drt-3      ca39782   detail route  +8.4        0        -1.3     -         40,244 (4)  0      ``third_pass.rst``
+eco-13     104193d   ECO           +8.4        0        -1.9     -         40,302 (5)  0      ``third_pass.rst``
+eco-14     104193d   ECO           +8.3        0        +6.8     -         40,723 (6)  0      ``third_pass.rst``
+pass-3     3d50115   sign-off      +14.7       0        +6.8     -         40,723 (6)  0      ``third_pass.rst``
 =========  ========  ============  ==========  =======  =======  ========  ==========  =====  ==========================
 
 Cells are standard-cell instances (taps included, the 24 macros not).
@@ -55,6 +73,12 @@ scripts that were committed only later, in the state recorded with them.
 (2) Without the 9,978 taps and the fill and decap cells; 55,868 with taps.
 
 (3) Without the 9,978 taps and the fill and decap cells; 55,966 with taps.
+
+(4) Without the 9,978 taps and the fill and decap cells; 50,222 with taps.
+
+(5) Without the 9,978 taps and the fill and decap cells; 50,280 with taps.
+
+(6) Without the 9,978 taps and the fill and decap cells; 50,701 with taps.
 
 Runs place-2 to drt-2 are the stages of pass-1 in a clean clone of
 812c321; eco-1 to eco-5 ran the ECO scripts of the commits named on
@@ -70,3 +94,15 @@ clean clone whose stages before the ECO gave a finished route
 byte-identical to drt-2's; its slacks are OpenROAD's at both corners
 after extraction. pass-2's sign-off ran on eco-10's database at
 a2820f7; its functional hold is -7.1 ps at FF.
+
+ir-3 and ir-4 ran the IR record on pass-2's hand-off (16086f4+ is
+16086f4 with the record's fixes, uncommitted). scan-1 and scan-3 ran
+the clock-tree stage on pass-2's placement without and with the scan
+reordering, cts-3 and cts-4 with the tree slew repair, and grt-4 the
+global route of cts-4. eco-11 and eco-12 ran the new ECO rounds on
+pass-2's finished route and first ECO round, and their slacks are
+OpenROAD's after extraction. grt-5 stopped and grt-6 crashed in the
+slew repair after global routing, and neither wrote a database. cts-6
+was stopped after its global route. cts-7 to pass-3 are the stages of
+pass-3, whose placement is byte-identical to pass-2's. The hold figure
+of pass-3 is the sign-off's worst over both modes and all corners.
