@@ -54,6 +54,12 @@ report_slack $handle before func
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 5
 eco_constraints shift
 report_slack $handle before shift
+
+# The scan port nets carry a case in the functional mode, so design-rule
+# repair there never sees them. After the clock-leaf scan order, five of
+# them ran to chain heads and tails far from their ports and read up to
+# 0.60 ns of slew at SS against Liberty's 320 ps.
+repair_design -slew_margin 10
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 5
 report_slack $handle repaired shift
 eco_constraints func
