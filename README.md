@@ -42,7 +42,7 @@ checkout, each stage built at the commit named in its record
 | Latency | at most 24 cycles | 22 cycles | pass-3, 3d50115 | met |
 | Bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% of mutants | 12 of 12 bench runs (16 of 16 bench check items); 100% lines and branches; 30 of 30 and 19 of 20 caught | pass-3, 3d50115 | met |
 | Outline | 290.304 x 240.030 um, fixed at RTL freeze | 69,681.7 um2 (1.209:1), 50.17% at placement | pass-3, 3d50115 | met |
-| Size | about 50,000 placed instances (limit: at most 100,000 synthesized cells) | 33,882 synthesized; 40,723 placed without taps and fill (50,701 with taps) | pass-3, 3d50115 | met |
+| Size | about 50,000 placed instances (limit: at most 100,000 synthesized cells) | 33,882 synthesized; 40,723 placed without taps and fill (50,701 with taps) | pass-3, 3d50115 | measured, under the limit |
 | Pin edges | keys west, results east, ring north | as specified, checked by `flow/check_floorplan.tcl` | pass-3, 3d50115 | met |
 | Layers (deliverable 1) | M2 to M7, no shape above M7 | 0 shapes on V7, M8, V8, M9 in the hand-off GDS | pass-3, 3d50115 | met |
 | Reserved M7 tracks (deliverable 1) | tracks 0 to 3 of every 12 free | 0 block shapes on them in the hand-off GDS | pass-3, 3d50115 | met |
@@ -72,7 +72,7 @@ The test command, which CI runs, is:
 It runs lock, design, bench, mutants and coverage through `signoff`, the
 flow through global placement with its log checks and the floorplan and
 scan check, and `signoff run --early` on the placed database. It took
-12 minutes on eight threads at commit ca39782, in a fresh clone with an
+8 minutes on eight threads at commit 3d50115, in a fresh clone with an
 empty environment.
 
 | Command | What it does |
