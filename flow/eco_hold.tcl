@@ -47,17 +47,6 @@ set before [eco_cells $block]
 # 5.4 ps.
 set hold_margin  15
 set setup_margin 10
-
-# The scan port nets carry a case in the functional mode, so design-rule
-# repair there never sees them. After the clock-leaf scan order, five of
-# them ran to chain heads and tails far from their ports and read up to
-# 0.60 ns of slew at SS against Liberty's 320 ps. They are repaired in
-# the shift mode, ahead of the incremental global route, whose routes
-# the repair would otherwise read for nets that have none yet.
-eco_constraints shift
-repair_design -slew_margin 10
-eco_constraints func
-
 global_route -start_incremental
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R *_ASAP7_75t_R}]
 hide_synchronizer_hold

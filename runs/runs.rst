@@ -61,6 +61,8 @@ drt-3      ca39782   detail route  +8.4        0        -1.3     -         40,24
 eco-13     104193d   ECO           +8.4        0        -1.9     -         40,302 (5)  0      ``third_pass.rst``
 eco-14     104193d   ECO           +8.3        0        +6.8     -         40,723 (6)  0      ``third_pass.rst``
 pass-3     3d50115   sign-off      +14.7       0        +6.8     -         40,723 (6)  0      ``third_pass.rst``
+eco-15     7e55c2f   ECO           +8.2        0        +6.8     -         40,831 (7)  0      ``third_pass.rst``
+pass-3b    c19db8b   sign-off      -           -        -        -         40,831 (7)  -      ``third_pass.rst``
 =========  ========  ============  ==========  =======  =======  ========  ==========  =====  ==========================
 
 Cells are standard-cell instances (taps included, the 24 macros not).
@@ -79,6 +81,8 @@ scripts that were committed only later, in the state recorded with them.
 (5) Without the 9,978 taps and the fill and decap cells; 50,280 with taps.
 
 (6) Without the 9,978 taps and the fill and decap cells; 50,701 with taps.
+
+(7) Without the 9,978 taps and the fill and decap cells; 50,809 with taps.
 
 Runs place-2 to drt-2 are the stages of pass-1 in a clean clone of
 812c321; eco-1 to eco-5 ran the ECO scripts of the commits named on
@@ -106,3 +110,8 @@ slew repair after global routing, and neither wrote a database. cts-6
 was stopped after its global route. cts-7 to pass-3 are the stages of
 pass-3, whose placement is byte-identical to pass-2's. The hold figure
 of pass-3 is the sign-off's worst over both modes and all corners.
+eco-15 ran the second ECO round again with a shift-mode design-rule
+repair (commit 7e55c2f, after a stop at 625a6f8), and pass-3b's sign-off
+at c19db8b on it was
+stopped after lvs and parasitics had failed on four unrouted nets; the
+change was then taken out.

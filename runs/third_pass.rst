@@ -382,3 +382,38 @@ check-sdc          pass    hand-off SDC within 0.006 ps of the committed one
   extracted load in the repair's view.
 - One control mutant survives, equivalent at the ports (Tanaro-CLS
   Testbench). The engine logic is not fenced.
+
+9. Second round again (pass-3b)
+===============================
+
+The five scan port nets of section 8 carry a case in the functional
+mode, in which every repair of the flow runs. A second ECO round with
+design-rule repair in the shift mode was tried on eco-13's database
+(commits 625a6f8 and 7e55c2f). Run inside the incremental global route,
+after the hold repair, it stopped with RSZ-0074 on a net that had no
+global route yet. Run ahead of the incremental global route, it found
+11 nets over the slew limit and put 16 buffers on them, and with the
+hold repair added 529 cells and rerouted 938 nets (eco-15: 1 attempt,
+9 iterations, 18 min, 0 violations; OpenROAD setup +8.2 ps and hold
++6.8 ps after extraction).
+
+A check run of the sign-off on eco-15's hand-off (slack and electrical
+only) passed both, with no item left pending. The whole sign-off that
+followed (pass-3b, commit c19db8b) failed lvs and parasitics: four of
+the new buffers' nets were not routed at all (``output10594/A`` does
+not reach ``wire14021/Y``, and three others), because nets made before
+the incremental global route had begun got no global route, and the
+detailed router counts an unrouted net as no violation. The run was
+stopped there, and the change was taken out again, so that the
+scripts reproduce pass-3. Repairing the scan port nets inside the
+incremental route, ahead of the hold repair, or keeping the chain
+heads and tails at their ports, is left for the next pass.
+
+While pass-3b's sign-off ran, ``make views`` was started by mistake
+with four threads. The stage inputs record the thread count, so it
+rebuilt floorplan, power grid and placement in the build folder and
+began the clock tree before it was stopped. The databases from the
+clock tree on and the hand-off copy were not written, but the build
+folder's placement is now a four-thread build, which pass-3b's
+utilization check may have read (it counts cell area, 50.17% either
+way). None of pass-3's figures comes from it.

@@ -112,8 +112,10 @@ stage runs again only when the content of its inputs changes.
   `scan_out[15]`'s output buffer. The clock-leaf scan order moved chain
   heads and tails away from the south-edge scan ports, and those nets
   carry a case in the functional mode, in which every repair runs. It
-  stands in `signoff/pending`; the fix (heads and tails kept at the
-  ports, or repair of the scan port nets in the shift mode) has not run.
+  stands in `signoff/pending`. A shift-mode design-rule repair in the
+  second ECO round closed it (pass-3b), but left four of its new nets
+  unrouted, so lvs and parasitics failed and the change was taken out
+  (`runs/third_pass.rst`, section 9).
 - pass-3 was built in the working checkout as the scripts changed, not
   from a clean checkout, and the release run for 1.0 has not been made.
   The release notes (`doc/release_notes.rst`) are a draft with pass-2's
