@@ -6,10 +6,12 @@
 Third full pass, closure by class (pass-3)
 ==========================================
 
-Run pass-3 is ``make signoff`` in the working checkout at eight threads,
-with ``build/`` kept from earlier work. Each stage ran again only where
-the content of its inputs had changed, so the stages were built at the
-commits named in section 8. The placed database (``3_place.odb``) came
+In run pass-3, make built the stages in the working checkout at eight
+threads, with ``build/`` kept from earlier work. Each stage ran again
+only where the content of its inputs had changed, so the stages were
+built at the commits named in the run table. The sign-off and the own
+checks that ``make signoff`` runs were then started by hand, side by
+side. The placed database (``3_place.odb``) came
 out byte-identical to pass-2's, and every change of this pass lies in
 the clock tree, routing, ECO, views and checks. The sign-off and the
 own checks ran at commit 3d50115. The pass was not run from a

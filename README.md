@@ -25,10 +25,11 @@ checkout is still to run.
 ## Targets and results
 
 Each figure names the run that made it and the commit it ran on. The run
-table and records are in `runs/`. pass-3 is `make signoff` in the working
-checkout, each stage built at the commit named in its record
-(`runs/third_pass.rst`), with the sign-off and own checks at commit
-3d50115. It was not run from a clean checkout.
+table and records are in `runs/`. In pass-3 make built the stages in
+the working checkout, each at the commit named in its record
+(`runs/third_pass.rst`), and the sign-off and own checks that `make
+signoff` runs were started by hand side by side at commit 3d50115. It was
+not run from a clean checkout.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
