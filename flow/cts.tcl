@@ -498,6 +498,19 @@ detailed_placement -max_displacement $legalize_reach
 estimate_parasitics -placement
 repair_design
 
+# The scan port nets carry a case in the functional mode, so the repair
+# above never sees their slew. The clock-leaf scan order moves chain
+# heads and tails away from their south-edge ports, and in the third
+# pass five of those nets reached up to 0.60 ns at SS after routing,
+# against Liberty's 320 ps. They are repaired here in the shift mode,
+# before routing, with a margin for the routed wire over the estimate.
+read_constraints shift
+estimate_parasitics -placement
+report_check_types -max_slew -max_capacitance -violators > $report_dir/cts_electrical_shift_pre.rpt
+repair_design -slew_margin 20 -cap_margin 20
+read_constraints func
+estimate_parasitics -placement
+
 # LVT first. SLVT is freed only for the endpoints that LVT leaves
 # failing, and RVT only for hold buffers.
 repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 10
@@ -539,6 +552,11 @@ report_worst_slack -max > $report_dir/cts_slack.rpt
 report_worst_slack -min >> $report_dir/cts_slack.rpt
 report_tns >> $report_dir/cts_slack.rpt
 report_check_types -max_slew -max_capacitance -violators > $report_dir/cts_electrical.rpt
+read_constraints shift
+estimate_parasitics -placement
+report_check_types -max_slew -max_capacitance -violators > $report_dir/cts_electrical_shift.rpt
+read_constraints func
+estimate_parasitics -placement
 report_cell_usage -file $report_dir/cts_cells.rpt
 
 write_db $run_dir/4_cts.odb
