@@ -504,10 +504,20 @@ repair_design
 # pass five of those nets reached up to 0.60 ns at SS after routing,
 # against Liberty's 320 ps. They are repaired here in the shift mode,
 # before routing, with a margin for the routed wire over the estimate.
+# The tree cells are freed for it, since the repair stops (RSZ-3006)
+# where a net it buffers ends on a do-not-touch clock-gate enable. It
+# sizes only drivers of the nets it repairs, and no tree cell drives a
+# data net.
 read_constraints shift
 estimate_parasitics -placement
 report_check_types -max_slew -max_capacitance -violators > $report_dir/cts_electrical_shift_pre.rpt
+foreach inst $tree_cells {
+    $inst setDoNotTouch 0
+}
 repair_design -slew_margin 20 -cap_margin 20
+foreach inst $tree_cells {
+    $inst setDoNotTouch 1
+}
 read_constraints func
 estimate_parasitics -placement
 
