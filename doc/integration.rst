@@ -320,10 +320,11 @@ between straps, and the block's drop with it.
 The SRAM power in these figures is what the SRAMs' Liberty views give on
 the workload plus the specification's 1.5 mW per node SRAM and 3 mW per
 rule SRAM, so the currents and the drop are estimates. The analysis ran
-at TT only. The project's own IR record solves the same grid with the
-same feed from the sign-off's instance power. On the hand-off database
-of run pass-2 it read 2.28% on VDD and 2.34% on VSS (run ir-4), against
-the sign-off's 2.29% and 2.35%.
+at TT only. The project's own IR record (``ir-record``) solves the same
+grid with the same feed from the sign-off's instance power. Its worst
+drop on the hand-off database is compared with the sign-off's below.
+
+.. include:: tables/ir_record.rst
 
 7. Reserved M7 tracks
 =====================
@@ -344,12 +345,15 @@ block's own shapes (the strap pins, and the straps and M7 signal wires
 as obstructions of their exact size), and none of them comes within the
 M7 spacing of a reserved band. ``flow/views.tcl`` checks the bands when
 it writes the abstract. The project's own abstract check
-(``check-abstract``) compares the abstract with the routed database. In
-run pass-2 it found all 247 pins (245 signal pins, ``VDD`` and ``VSS``)
-with the database's direction, layer and rectangles, M1 to M6 blocked
-over the whole outline, and none of 2,589 M7 rectangles on any of the
-378 reserved bands. The project's own layer check found no shape on a
-reserved track and none above M7 in the final GDS (run pass-2).
+(``check-abstract``) compares the abstract with the routed database. It
+compares every pin by name, direction, layer and rectangle, checks that
+M1 to M6 are blocked over the whole outline, and checks every M7
+rectangle of the abstract against the reserved bands. The project's own
+layer check (``check-layers``) counts the shapes above M7 and on the
+reserved M7 tracks in the final GDS. The figures of both checks are
+listed below.
+
+.. include:: tables/layout_checks.rst
 
 8. Timing models
 ================
@@ -414,19 +418,21 @@ later than the block's shortest path to it, and that pin.
 
 .. include:: tables/model_outputs.rst
 
-At func SS, for example, the model gives 847.7 ps as the earliest change
-of ``key_ready``, where the block's shortest path gives 624.9 ps, and on
-``res_data[9]`` the model is 302.9 ps late (run pass-2). The
-chip's hold check at the block's outputs must therefore rest on the
+.. include:: tables/output_example.rst
+
+The chip's hold check at the block's outputs must therefore rest on the
 output hold budget of section 2.2 and not on the model. That budget is
 a minimum output delay of 0 ps against the mean clock arrival at the
 block's registers, and the hand-off SDC gives it as a number for each
-corner (section 8.4). The block meets it at every output in both modes
-and at every corner. The least slack was 24.5 ps, on ``res_data`` in
-the functional mode at FF (OpenROAD in the SDC check of run pass-2). The
-chip can thus take each output as changing no earlier than the mean
-arrival of its clock, and must meet hold at its own receiving register
-from there.
+corner (section 8.4). The SDC check of section 8.4 times every output
+against it with the hand-off SDC, and the least hold slack in each mode
+and corner is listed below.
+
+.. include:: tables/output_hold.rst
+
+The chip can take an output that meets the budget as changing no
+earlier than the mean arrival of its clock, and must meet hold at its
+own receiving register from there.
 
 8.4 Constraints
 ---------------
@@ -447,11 +453,14 @@ corner, so each SDC is valid at its own corner only.
 
 The hand-off SDC keeps the block's drivers, loads, uncertainty and
 derates, so that the block can be timed on its own with its netlist and
-SPEF. The project's SDC check (``check-sdc``) timed the hand-off
+SPEF. The project's SDC check (``check-sdc``) times the hand-off
 database with the committed constraints and with the hand-off SDC of
-each mode and corner. In run pass-2 the worst setup and hold of the
-design and of every port agreed within 0.005 ps in all six, against an
-allowance of 0.05 ps for the rounding of the budgets.
+each mode and corner. The worst setup and hold of the design and of
+every port must agree within 0.05 ps, which allows for the rounding of
+the budgets. The worst slack of the design with each SDC, and the
+largest difference over all the figures compared, are listed below.
+
+.. include:: tables/sdc_check.rst
 
 8.5 Model check
 ---------------
@@ -465,11 +474,11 @@ input and the longest clock to output at every output must agree
 within 2% or 2 ps, whichever is larger. The shortest clock to output is
 listed and not judged (section 8.3).
 
-In run pass-2 the models agreed with the block at every port group in
-both modes at all three corners. At func SS the key setup read
-170.20 ps in the block and in the model. The largest difference was on
-the ring clock to output at SS, 304.78 ps in the model against
-307.08 ps in the block, within the 6.1 ps that 2% allows.
+The results for each mode and corner are listed below, with the worst
+key setup of the block and of the model, and the judged port figure at
+which the two differ most.
+
+.. include:: tables/model_check.rst
 
 8.6 Typical-only SRAM views
 ---------------------------
@@ -479,10 +488,11 @@ every corner and times with a 10% derate in place of the 5% on every
 other cell and net. No port path passes through an SRAM pin (OpenSTA
 found no path from an input port through an SRAM pin and none from an
 SRAM pin to an output port, on the hand-off database of run pass-2), so
-the port arcs above do not rest on the SRAM views. What does rest on
-them is the block's internal timing, which the sign-off marks as an
-estimate for every path that touches an SRAM, and the SRAM power behind
-the currents and drop of section 6.
+the port arcs above do not rest on the SRAM views. This was not
+repeated on later runs. What does rest on them is the block's internal
+timing, which the sign-off marks as an estimate for every path that
+touches an SRAM, and the SRAM power behind the currents and drop of
+section 6.
 
 9. Deliverables
 ===============
@@ -526,16 +536,18 @@ DRC and LVS decks apply unchanged.
 10. Known limits and open items
 ===============================
 
-The block is not signed off. Run pass-3 gave SIGNOFF OPEN, with
-electrical the only open check of the sign-off. The open item of the
-pending list is the following.
+The block is signed off. Release 1.0 is the hand-off of run rel-2,
+whose sign-off verdict is SIGNOFF PASS in both modes at SS, TT and FF.
+The pending list holds one row of the project's own, below.
 
 =================  ==============================================================================
-Item               State (run pass-3)
+Item               State (run rel-2)
 =================  ==============================================================================
-electrical         slew over Liberty's 320 ps at 5 scan port nets in both modes, up to 0.600 ns
-                   at SS at the SI pin of chain 13's first flip-flop, and at the output buffer
-                   of ``scan_out[15]``
+clock_report       clock-tree pin slew up to 127.4 ps at SS against the 85 ps of the constraints'
+                   clock-path limit, on 2 pins of one net behind a repeater that the first ECO
+                   round added (the input of rule SRAM 1's clock buffer and of the repeater
+                   ahead of rule SRAM 3's, in subset 0); the register clock pins read at most
+                   40.6 ps at TT
 =================  ==============================================================================
 
 The chip should also know the limits below.
@@ -550,19 +562,23 @@ The chip should also know the limits below.
   at 0 only, and ``scan_out`` was not compared.
 - One set of RC rules serves every corner, so the slow and fast
   corners differ in their cells alone.
-- Setup is met with +14.7 ps and hold with +6.8 ps at the worst mode
-  and corner (run pass-3), less margin than pass-2's +46.0 ps of setup.
+- Setup is met with +10.3 ps and hold with +6.8 ps at the worst mode
+  and corner (run rel-2).
+- The SRAM views are typical only, so the internal timing of every
+  path that touches an SRAM is an estimate.
 
 11. Generated tables
 ====================
 
 The tables included from ``doc/tables/`` are written by
 ``doc/scripts/integration_tables.py`` from the run's abstract, netlist,
-Liberty models of both modes, hand-off SDC and chain list, the tables of
-the project's model check, the sign-off's report and IR files, and the
-feed points and limits in ``signoff/``. After ``make views``, the model
-check (``make -f signoff/checks.mk check-model``) and the sign-off of a
-run, they are refreshed from the project's root with the run's name:
+Liberty models of both modes, hand-off SDC and chain list, the tables
+and reports of the project's own checks, the sign-off's report and IR
+files, and the feed points and limits in ``signoff/``. After ``make
+views``, the sign-off of a run and then the own checks that the tables
+read (``make -f signoff/checks.mk check-model check-sdc check-abstract
+check-layers ir-record``), they are refreshed from the project's root
+with the run's name:
 
 ::
 
@@ -573,9 +589,8 @@ Its defaults read ``build/tanaro_cls/views``,
 ``build/signoff/tanaro_cls``. The script stops with a message, and
 leaves the tables as they were, when a file, a pin, an arc, a port
 figure, a reference arrival, a feed point or a figure that it needs is
-missing. The tables were written from run pass-3's views, model check
-and sign-off, at commit 3d50115. Figures in the text that name run
-pass-2 have not been refreshed.
+missing. The tables were written from run rel-2's views, own checks
+and sign-off, at commit 121157a.
 
 Appendix A. Pin list
 ====================

@@ -90,6 +90,19 @@ def write_tables(path, description, origin, tables):
                  + textwrap.indent(rst_table(headers, rows), "   ") + "\n")
     PENDING[path] = text
 
+
+def write_sentences(path, description, origin, sentences):
+    """One generated paragraph, for figures that the text gives one at a time."""
+    text = banner(path.name, description, origin)
+    PENDING[path] = text + "\n" + textwrap.fill(" ".join(sentences), 72) + "\n"
+
+
+def find_line(path, pattern, what):
+    found = re.search(pattern, read_text(path), re.M)
+    if not found:
+        fail(f"{path} has no {what}")
+    return found
+
 # ------------------------------------------------------------------
 # Pins from the LEF abstract
 # ------------------------------------------------------------------
@@ -542,6 +555,190 @@ def chain_rows(chains_path, pins):
 
 
 # ------------------------------------------------------------------
+# Own checks: IR record, abstract and layers
+# ------------------------------------------------------------------
+
+def check_report(checks_dir, name, target):
+    path = pathlib.Path(checks_dir) / "reports" / name
+    if not path.is_file():
+        fail(f"{path} is missing; make -f signoff/checks.mk {target} writes it")
+    return path
+
+
+def ir_record_rows(checks_dir, logs):
+    """The own IR record's drop with the strap-end feed, beside the sign-off's."""
+    path = check_report(checks_dir, "ir_record.log", "ir-record")
+    rows = []
+    for net in ("VDD", "VSS"):
+        found = find_line(path, rf"^{net}\s+M7 strap ends, north and south\s+(\d+)\s+[\d.]+\s+([\d.]+)\s+([\d.]+)%$",
+                          f"{net} drop with the strap-end feed")
+        rows.append([net, found.group(1), f"{logs[net]['worst_drop'] * 1e3:.1f}", f"{logs[net]['percent']:.2f}",
+                     f"{float(found.group(2)):.2f}", f"{float(found.group(3)):.2f}"])
+    return rows
+
+
+def layout_check_rows(checks_dir, signal_pins):
+    abstract = check_report(checks_dir, "check_abstract.log", "check-abstract")
+    layer_log = check_report(checks_dir, "check_layers.log", "check-layers")
+    pins = find_line(abstract, r"^check_abstract: \S+: (\d+) pins, (\d+) obstruction rectangles$", "pin count")
+    compared = find_line(abstract, r"^check_abstract: (\d+) database pins compared", "count of compared pins")
+    blocked = find_line(abstract, r"^check_abstract: blocked over the whole outline: (.*)$", "list of blocked layers")
+    bands = find_line(abstract, r"^check_abstract: (\d+) reserved M7 bands, (\d+) M7 rectangles", "reserved-band count")
+    result = find_line(abstract, r"^check_abstract: (pass|FAIL \d+)\b", "result line")
+    total = int(pins.group(1))
+    if total != signal_pins + 2:
+        fail(f"{abstract} reads {total} pins, the abstract has {signal_pins} signal pins and VDD and VSS")
+    layers = find_line(layer_log,
+                       r"^check_layers: (\d+) shapes above M7, (\d+) shapes on reserved M7 tracks$", "shape counts")
+    layer_result = find_line(layer_log, r"^check_layers: (PASS|FAIL)$", "result line")
+    outcome = result.group(1).replace("FAIL", "fail,") + (" differences or hits" if result.group(1) != "pass" else "")
+    return [
+        ["abstract", "pins in the abstract", f"{total} ({signal_pins} signal pins, ``VDD`` and ``VSS``)"],
+        ["abstract", "pins compared with the database", compared.group(1)],
+        ["abstract", "layers blocked over the whole outline", ", ".join(blocked.group(1).split())],
+        ["abstract", "M7 rectangles checked against the reserved bands", f"{int(bands.group(2)):,}"],
+        ["abstract", "reserved M7 bands", bands.group(1)],
+        ["abstract", "result", outcome],
+        ["layers", "shapes above M7 in the final GDS", layers.group(1)],
+        ["layers", "shapes on reserved M7 tracks in the final GDS", layers.group(2)],
+        ["layers", "result", layer_result.group(1).lower()],
+    ]
+
+# ------------------------------------------------------------------
+# Own checks: output hold, SDC and model
+# ------------------------------------------------------------------
+
+MODE_NAMES = {"func": "functional", "shift": "scan shift"}
+
+
+def read_slack_table(path):
+    """{(port, side): slack or None} from a check_sdc table."""
+    slacks = {}
+    for line in read_text(path).splitlines():
+        fields = line.split("\t")
+        if fields[0] != "port":
+            continue
+        if len(fields) != 4 or fields[2] not in ("setup", "hold"):
+            fail(f"{path}: cannot read '{line}'")
+        slacks[(fields[1], fields[2])] = None if fields[3] == "-" else float(fields[3])
+    if not slacks:
+        fail(f"{path} has no port slack")
+    return slacks
+
+
+def output_hold_rows(checks_dir, pins):
+    """Least hold slack at the outputs with the hand-off SDC, whose
+    minimum output delay is the output hold budget."""
+    outputs = [pin["name"] for pin in pins if pin["direction"] == "output"]
+    rows = []
+    least = None
+    missed = []
+    for mode in MODES:
+        for corner in CORNERS:
+            path = pathlib.Path(checks_dir) / "sdc" / f"handoff_{mode}_{corner}.tsv"
+            if not path.is_file():
+                fail(f"{path} is missing; make -f signoff/checks.mk check-sdc writes it")
+            slacks = read_slack_table(path)
+            timed = []
+            for port in outputs:
+                if (port, "hold") not in slacks:
+                    fail(f"{path} has no hold slack for output {port}")
+                if slacks[(port, "hold")] is not None:
+                    timed.append((slacks[(port, "hold")], port))
+            if not timed:
+                fail(f"{path} times no output for hold")
+            slack, port = min(timed)
+            missed += [(value, name, mode, corner) for value, name in timed if value < 0]
+            if least is None or slack < least[0]:
+                least = (slack, port, mode, corner)
+            rows.append([mode, corner, str(len(timed)), str(len(outputs) - len(timed)), f"{slack:.1f}", f"``{port}``"])
+    slack, port, mode, corner = least
+    if missed:
+        slack, port, mode, corner = min(missed)
+        ports = len({name for _, name, _, _ in missed})
+        sentence = (f"{ports} {'output misses' if ports == 1 else 'outputs miss'} the budget, "
+                    f"the worst by {-slack:.1f} ps at ``{port}`` "
+                    f"in the {MODE_NAMES[mode]} mode at {corner}.")
+    else:
+        sentence = (f"Every timed output meets the budget in both modes and at every corner. The least slack "
+                    f"is {slack:.1f} ps, at ``{port}`` in the {MODE_NAMES[mode]} mode at {corner}.")
+    return rows, sentence
+
+
+def output_example(checks, run):
+    """The model's earliest key_ready and its latest result pin at func SS."""
+    block = checks[("block", "func", "SS")]
+    model = checks[("model", "func", "SS")]
+    for table in (block, model):
+        if "key_ready" not in table:
+            fail("the func SS model check has no clock to output at key_ready")
+    later = []
+    for port, (group, direction, first, second) in block.items():
+        if group == "result" and direction == "output" and port in model:
+            later.append((model[port][3] - second, port))
+    if not later:
+        fail("the func SS model check has no result output")
+    most, port = max(later)
+    return [f"At func SS in run {run}, for example, the model gives {model['key_ready'][3]:.1f} ps as the earliest change "
+            f"of ``key_ready``, where the block's shortest path gives {block['key_ready'][3]:.1f} ps, "
+            f"and at ``{port}`` the model is {most:.1f} ps later than the block."]
+
+
+def sdc_check_rows(checks_dir):
+    rows = []
+    for mode in MODES:
+        for corner in CORNERS:
+            path = check_report(checks_dir, f"check_sdc_{mode}_{corner}.log", "check-sdc")
+            timed = re.findall(rf"^check_sdc: (\S+) at {corner}: setup ([-\d.]+) ps, hold ([-\d.]+) ps, \d+ port figures",
+                               read_text(path), re.M)
+            if len(timed) != 2:
+                fail(f"{path} does not time the committed and the hand-off SDC")
+            compared = find_line(path, r"^check_sdc: (\d+) slack figures compared, largest difference ([-\d.]+) ps$",
+                                 "comparison line")
+            result = find_line(path, r"^check_sdc: (pass|FAIL \d+)\b", "result line")
+            (_, committed_setup, committed_hold), (_, handoff_setup, handoff_hold) = timed
+            rows.append([mode, corner, committed_setup, handoff_setup, committed_hold, handoff_hold,
+                         compared.group(1), f"{abs(float(compared.group(2))):.3f}",
+                         "pass" if result.group(1) == "pass" else result.group(1).replace("FAIL", "fail,") + " figures"])
+    return rows
+
+
+def model_check_rows(checks_dir, checks):
+    """Worst key setup of block and model, and the largest difference at
+    any judged port figure, for each mode and corner."""
+    kinds = {"input": ("setup", "hold"), "output": ("clock to output", None)}
+    rows = []
+    for mode in MODES:
+        for corner in CORNERS:
+            path = check_report(checks_dir, f"check_model_{mode}_{corner}.log", "check-model")
+            result = find_line(path, r"^check_model: (pass, every port figure within|FAIL (\d+) port figures differ by more than) "
+                                     r"([\d.]+)% or ([\d.]+) ps$", "result line")
+            percent, floor = float(result.group(3)), float(result.group(4))
+            block = checks[("block", mode, corner)]
+            model = checks[("model", mode, corner)]
+            setups = [(block[port][2], model[port][2]) for port, (group, direction, *_) in block.items()
+                      if group == "key" and direction == "input" and port in model]
+            if not setups:
+                fail(f"the {mode} {corner} model check has no key setup")
+            largest = None
+            for port, (group, direction, first, second) in block.items():
+                if port not in model:
+                    fail(f"the {mode} {corner} model has no figures at {port}")
+                for kind, block_value, model_value in zip(kinds[direction], (first, second), model[port][2:]):
+                    if kind is None:
+                        continue
+                    difference = model_value - block_value
+                    if largest is None or abs(difference) > abs(largest[0]):
+                        largest = (difference, block_value, model_value, f"{group} {kind}", port)
+            difference, block_value, model_value, figure, port = largest
+            allowed = max(floor, abs(block_value) * percent / 100)
+            rows.append([mode, corner, f"{max(pair[0] for pair in setups):.2f}", f"{max(pair[1] for pair in setups):.2f}",
+                         figure, f"``{port}``", f"{block_value:.2f}", f"{model_value:.2f}", f"{difference:+.2f}",
+                         f"{allowed:.2f}", "pass" if result.group(1).startswith("pass") else f"fail, {result.group(2)} figures"])
+    return rows
+
+
+# ------------------------------------------------------------------
 # Output
 # ------------------------------------------------------------------
 
@@ -552,7 +749,8 @@ def main():
     parser.add_argument("--signoff", default="build/signoff/tanaro_cls", help="the sign-off run of the same database")
     parser.add_argument("--chains", default="build/tanaro_cls/scan_chains.txt", help="the run's chain list")
     parser.add_argument("--checks", default="build/checks",
-                        help="the own checks' folder, with the tables of make -f signoff/checks.mk check-model")
+                        help="the own checks' folder, with the tables and reports of make -f signoff/checks.mk "
+                             "check-model, check-sdc, check-abstract, check-layers and ir-record")
     parser.add_argument("--sources", default="signoff/tanaro_cls.sources.toml")
     parser.add_argument("--limits", default="signoff/tanaro_cls.limits.toml")
     parser.add_argument("--out", default="doc/tables")
@@ -662,6 +860,31 @@ def main():
         ("Static drop of the block against the limit",
          ["Net", "Supply (V)", "Power (mW)", "SRAM (mW)", "Mean drop (mV)", "Worst drop (mV)", "Worst drop (%)",
           f"{limit}% (mV)", "Left (mV)"], drop_rows)])
+
+    own = f"the own checks of {source}"
+    write_tables(out / "ir_record.rst", "own IR record beside the sign-off", f"{own} and its sign-off", [
+        ("Worst static drop with the strap-end feed, sign-off and own IR record",
+         ["Net", "Feed points", "Sign-off (mV)", "Sign-off (%)", "IR record (mV)", "IR record (%)"],
+         ir_record_rows(arguments.checks, logs))])
+    write_tables(out / "layout_checks.rst", "abstract and layer checks", own, [
+        ("Abstract check and layer check", ["Check", "Figure", "Found"], layout_check_rows(arguments.checks, len(pins)))])
+
+    write_sentences(out / "output_example.rst", "model and block output example", check,
+                    output_example(checks, arguments.run))
+    hold_rows, hold_sentence = output_hold_rows(arguments.checks, pins)
+    sdc_check = f"the SDC check of {source}"
+    write_tables(out / "output_hold.rst", "least hold slack at the outputs", sdc_check, [
+        ("Least hold slack at the outputs with the hand-off SDC",
+         ["Mode", "Corner", "Outputs timed", "Without a path", "Least slack (ps)", "At"], hold_rows)])
+    PENDING[out / "output_hold.rst"] += "\n" + textwrap.fill(hold_sentence, 72) + "\n"
+    write_tables(out / "sdc_check.rst", "committed and hand-off SDC compared", sdc_check, [
+        ("Worst slack with the committed and the hand-off SDC in ps",
+         ["Mode", "Corner", "Setup, committed", "Setup, hand-off", "Hold, committed", "Hold, hand-off",
+          "Figures compared", "Largest difference", "Result"], sdc_check_rows(arguments.checks))])
+    write_tables(out / "model_check.rst", "model check by mode and corner", check, [
+        ("Model check by mode and corner in ps",
+         ["Mode", "Corner", "Key setup, block", "Key setup, model", "Largest difference at", "Port",
+          "Block", "Model", "Difference", "Allowed", "Result"], model_check_rows(arguments.checks, checks))])
 
     out.mkdir(parents=True, exist_ok=True)
     for path, text in PENDING.items():
