@@ -23,7 +23,7 @@ $(eval $(call stage_inputs,$(RUN_DIR)/5_route.inputs,$(BACKEND_COMMON) flow/rout
 $(eval $(call stage_inputs,$(RUN_DIR)/6_final.inputs,$(BACKEND_COMMON) flow/finish.tcl $(RUN_DIR)/5_route.odb $(PLATFORM_STAMP),THREADS=$(THREADS)))
 $(eval $(call stage_inputs,$(RUN_DIR)/7_eco_route.inputs,$(BACKEND_COMMON) flow/eco.tcl flow/eco_tree.tcl flow/tree_slew.tcl flow/eco_place.tcl flow/eco_route.tcl $(RUN_DIR)/6_final.odb $(RUN_DIR)/6_final.spef,THREADS=$(THREADS)))
 $(eval $(call stage_inputs,$(RUN_DIR)/7_eco.inputs,$(BACKEND_COMMON) flow/finish.tcl $(RUN_DIR)/7_eco_route.odb $(PLATFORM_STAMP),THREADS=$(THREADS)))
-$(eval $(call stage_inputs,$(RUN_DIR)/8_eco_route.inputs,$(BACKEND_COMMON) flow/eco_hold.tcl flow/eco_place.tcl flow/eco_route.tcl $(RUN_DIR)/7_eco.odb $(RUN_DIR)/7_eco.spef,THREADS=$(THREADS)))
+$(eval $(call stage_inputs,$(RUN_DIR)/8_eco_route.inputs,$(BACKEND_COMMON) flow/eco_hold.tcl flow/eco_tree.tcl flow/tree_slew.tcl flow/eco_place.tcl flow/eco_route.tcl $(RUN_DIR)/7_eco.odb $(RUN_DIR)/7_eco.spef,THREADS=$(THREADS)))
 $(eval $(call stage_inputs,$(RUN_DIR)/8_eco.inputs,$(BACKEND_COMMON) flow/finish.tcl $(RUN_DIR)/8_eco_route.odb $(PLATFORM_STAMP),THREADS=$(THREADS)))
 $(eval $(call stage_inputs,$(FINAL_DIR)/handoff.inputs,$(RUN_DIR)/$(HANDOFF_FROM).gds,HANDOFF_FROM=$(HANDOFF_FROM)))
 VIEW_MODES     := func shift

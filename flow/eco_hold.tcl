@@ -32,8 +32,15 @@ proc report_slack {handle label mode} {
 }
 
 set eco_report $report_dir/${eco_stage}_repair.rpt
-set handle [open $eco_report w]
+file delete -force $eco_report
 set before [eco_cells $block]
+global_route -start_incremental
+
+# Tree nets over the slew target on the extracted first round, which
+# its own tree repair can leave or make
+set eco_tree_prefix eco2_clkbuf_slew
+source [file join [file dirname [info script]] eco_tree.tcl]
+set handle [open $eco_report a]
 
 # The first round repaired hold to 8 ps on the finished route's
 # parasitics (8.3 ps worst in its view) and read -7.4 ps at FF on
@@ -47,7 +54,6 @@ set before [eco_cells $block]
 # 5.4 ps.
 set hold_margin  15
 set setup_margin 10
-global_route -start_incremental
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R *_ASAP7_75t_R}]
 hide_synchronizer_hold
 report_slack $handle before func
