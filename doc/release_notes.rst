@@ -176,10 +176,8 @@ check-sdc       pass    6 hand-off SDC time the design and its ports as the     
                         committed constraints do, within 0.006 ps
 ==============  ======  ===========================================================  ======
 
-Each own check was last run on its bad input on pass-3's hand-off
-(``make -f signoff/checks.mk own-checks-bad``), where each failed for
-its own reason, and this was not repeated on rel-2's. On the views of
-pass-2, where the view checks were first run on their bad inputs, each
+Each own check was also run on its bad input on rel-2's hand-off, after
+the release run (``make -f signoff/checks.mk own-checks-bad``), and each
 failed for its own reason. The func SS model with 25 ps added to
 the setup of the 16 ``ring_in_data`` pins failed on those 16 figures.
 The abstract with a pin moved and an obstruction on a reserved track
@@ -216,8 +214,8 @@ The items below were not run for this release, or were run only in
 part.
 
 - ``signoff run --release`` was not run.
-- The own checks' bad inputs (``own-checks-bad``) were not run on the
-  release's hand-off. They last ran on pass-3's.
+- The own checks' bad inputs ran after the release run, not within
+  ``make signoff``.
 - The sign-off's DRC ran its deck on 150 of the die's 750 windows, with
   the SRAMs as black boxes. LVS traced metal and vias to the cells' pins
   without device extraction, because the kit has no LVS deck.

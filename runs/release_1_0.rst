@@ -243,7 +243,32 @@ clock report from ``make -f signoff/checks.mk clock-report``. The other
 checks were not run on it, and it is not a release run: the fix enters
 a release only with a new ``make signoff`` from a clean checkout.
 
-8. Not checked, and open
+8. Own checks on bad inputs
+===========================
+
+``make -f signoff/checks.mk own-checks-bad`` ran in rel-2's clone on its
+hand-off after the release run. Each check failed on its bad input, and
+for its own reason (the ``clock-report`` case reads every tree pin
+against 5 ps):
+
+==============  ==============================================================
+Check           Line that shows the reason
+==============  ==============================================================
+check-layers    ``layers_above`` (1 above M7, 0 on reserved tracks) and
+                ``layers_reserved`` (0 above M7, 1 on reserved tracks)
+track-use       1 M7 power shape on reserved M7 tracks
+vt-mix          SLVT 99.99% of cells, limit 25%
+utilization     die aspect 1.0000, target 1.20 within 1%
+clock-report    12,312 core_clk pins over a 5 ps limit at func TT
+ir-record       VDD drops 4.58% with every load doubled, limit 3%
+xcheck          200 checks found an unknown control output
+scan-shift      32 mismatches
+check-model     16 port figures differ by more than 2% or 2 ps
+check-abstract  2 differences or reserved-track hits
+check-sdc       129 figures differ from the committed constraints
+==============  ==============================================================
+
+9. Not checked, and open
 ========================
 
 - The own clock report fails on rel-2's hand-off (section 4). The fix of
@@ -251,8 +276,6 @@ a release only with a new ``make signoff`` from a clean checkout.
 - Setup is met with +10.3 ps at SS, on the loop of section 5, whose two
   hold cells are more than hold needs. They are not removed in 1.0.
 - ``signoff run --release`` was not run.
-- The own checks' bad inputs (``own-checks-bad``) last ran on pass-3's
-  hand-off, not on rel-2's.
 - The flow's extraction gives the capture clock of a scan path about
   10 ps more at SS than the sign-off's. The flow's stages before the ECO
   switch to the shift mode with the functional derates in place.

@@ -74,8 +74,8 @@ The test command, which CI runs, is:
 It runs lock, design, bench, mutants and coverage through `signoff`, the
 flow through global placement with its log checks and the floorplan and
 scan check, and `signoff run --early` on the placed database. It took
-8 minutes on eight threads at commit 9e250e4, in a fresh clone with an
-empty environment.
+9 minutes (534 s) on eight threads at commit bdaf2b5, in a fresh clone
+with an empty environment.
 
 | Command | What it does |
 |---|---|
@@ -123,8 +123,9 @@ stage runs again only when the content of its inputs changes.
   engine 0 in subset 1, on which two hold cells from the clock-tree
   stage (172.5 ps at SS) are more than hold needs now (53.8 ps of hold
   left at FF on that pin). They are not removed in 1.0.
-- `signoff run --release` has not been run, and the own checks' bad
-  inputs last ran on pass-3's hand-off.
+- `signoff run --release` has not been run. The own checks' bad inputs
+  ran on rel-2's hand-off after the release run, and each failed for its
+  own reason.
 - Clock nets detour through the congested middle column of the die (all
   of global routing's overflow lies there).
 - The flow's extraction and the sign-off's differ by about 10 ps on a
