@@ -273,8 +273,14 @@ $(MODEL_TARGETS): check-model-%:
 	SOURCE=model MODEL=$(VIEWS_DIR)/tanaro_cls_$*.lib REFERENCE=$(CHECKS_DIR)/model/block_$*.tsv CORNER=$$corner \
 	    TABLE=$(CHECKS_DIR)/model/model_$*.tsv $(CHECK_STA) signoff/scripts/check_model.tcl | tee -a $(REPORTS_DIR)/check_model_$*.log
 
+# With the scan flip-flops named as SRAMs the port paths meet them, so the
+# block session must fail with its SRAM line before the model case runs.
 check-model-bad:
 	@mkdir -p $(CASES_DIR) $(CHECKS_DIR)/model
+	SRAM_MASTERS='SDFH*' SOURCE=block $(VIEW_BLOCK_ENV) SDC=$(VIEWS_DIR)/tanaro_cls_func_SS.sdc CORNER=SS \
+	    TABLE=$(CHECKS_DIR)/model/block_sram_bad.tsv $(CHECK_OPENROAD) signoff/scripts/check_model.tcl \
+	    > $(CASES_DIR)/model_sram_bad.log 2>&1; code=$$?; cat $(CASES_DIR)/model_sram_bad.log; \
+	    [ $$code -eq 1 ] && grep -q '^check_model: FAIL port paths pass through an SRAM' $(CASES_DIR)/model_sram_bad.log
 	MODEL=$(VIEWS_DIR)/tanaro_cls_func_SS.lib OUT=$(CASES_DIR)/model_bad.lib tclsh tests/cases/checks/model_case.tcl
 	SOURCE=block $(VIEW_BLOCK_ENV) SDC=$(VIEWS_DIR)/tanaro_cls_func_SS.sdc CORNER=SS TABLE=$(CHECKS_DIR)/model/block_bad.tsv \
 	    $(CHECK_OPENROAD) signoff/scripts/check_model.tcl

@@ -13,8 +13,10 @@
 # to output, and the model must agree within 2% or 2 ps, whichever is
 # larger. The shortest clock to output is listed but not judged: the
 # model has one delay table for each arc, and write_timing_model fills
-# it from the longest path. 'make -f signoff/checks.mk check-model-bad'
-# reads a model with one group's arcs moved, which must fail.
+# it from the longest path. The block session also fails when a port
+# path starts or ends at an SRAM. 'make -f signoff/checks.mk
+# check-model-bad' takes the scan flip-flops for SRAMs and reads a model
+# with one group's arcs moved, and each must fail.
 
 if {[info commands suppress_message] ne ""} {
     suppress_message STA 1212
@@ -271,10 +273,45 @@ if {$source eq "block"} {
         lappend table [join [list load [get_full_name $port] [format %.4f [expr {[sta::port_ext_pin_cap $port max] * 1e15}]]] "\t"]
     }
 }
+
+# ------------------------------------------------------------------
+# Port paths through the SRAMs
+# ------------------------------------------------------------------
+
+# The SRAM views are typical only, so no port figure may rest on them.
+# A path from an input ends at an SRAM's pins and one to an output
+# starts at its clock. SRAM_MASTERS names other masters for the bad case.
+set sram_paths {}
+if {$source eq "block"} {
+    set sram_masters [expr {[info exists ::env(SRAM_MASTERS)] ? $::env(SRAM_MASTERS) : $sram_libs}]
+    set sram_cells {}
+    foreach master $sram_masters {
+        lappend sram_cells {*}[get_cells -hierarchical -filter "ref_name =~ $master" *]
+    }
+    if {![llength $sram_cells]} {
+        fail "no instance of $sram_masters"
+    }
+    foreach {side from to} [list inputs [all_inputs] $sram_cells outputs $sram_cells [all_outputs]] {
+        set ends {}
+        foreach delay {max min} {
+            foreach path [find_timing_paths -path_delay $delay -from $from -to $to -group_path_count 100000] {
+                dict set ends [get_full_name [get_property $path endpoint]] 1
+            }
+        }
+        dict set sram_paths $side [dict size $ends]
+        lappend table [join [list sram $side [dict size $ends]] "\t"]
+    }
+}
 write_text $::env(TABLE) "[join $table \n]\n"
 file delete -force $scratch
 puts "check_model: $source at $corner, [llength $port_rows] ports timed, table $::env(TABLE)"
 if {$source eq "block"} {
+    puts [format "check_model: port paths through %d instances of %s: %d SRAM pins reached from an input, %d outputs reached from an SRAM" \
+        [llength $sram_cells] [join $sram_masters {, }] [dict get $sram_paths inputs] [dict get $sram_paths outputs]]
+    if {[dict get $sram_paths inputs] || [dict get $sram_paths outputs]} {
+        puts "check_model: FAIL port paths pass through an SRAM, so the model's port arcs rest on its typical view"
+        exit 1
+    }
     exit 0
 }
 
