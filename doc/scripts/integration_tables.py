@@ -714,6 +714,8 @@ def model_check_rows(checks_dir, checks):
             result = find_line(path, r"^check_model: (pass, every port figure within|FAIL (\d+) port figures differ by more than) "
                                      r"([\d.]+)% or ([\d.]+) ps$", "result line")
             percent, floor = float(result.group(3)), float(result.group(4))
+            sram = find_line(path, r"^check_model: port paths through \d+ instances of .*: (\d+) SRAM pins reached "
+                                   r"from an input, (\d+) outputs reached from an SRAM$", "SRAM port-path line")
             block = checks[("block", mode, corner)]
             model = checks[("model", mode, corner)]
             setups = [(block[port][2], model[port][2]) for port, (group, direction, *_) in block.items()
@@ -734,7 +736,9 @@ def model_check_rows(checks_dir, checks):
             allowed = max(floor, abs(block_value) * percent / 100)
             rows.append([mode, corner, f"{max(pair[0] for pair in setups):.2f}", f"{max(pair[1] for pair in setups):.2f}",
                          figure, f"``{port}``", f"{block_value:.2f}", f"{model_value:.2f}", f"{difference:+.2f}",
-                         f"{allowed:.2f}", "pass" if result.group(1).startswith("pass") else f"fail, {result.group(2)} figures"])
+                         f"{allowed:.2f}", sram.group(1), sram.group(2),
+                         "pass" if result.group(1).startswith("pass") and sram.group(1) == sram.group(2) == "0"
+                         else f"fail, {result.group(2) or 0} figures"])
     return rows
 
 
@@ -884,7 +888,8 @@ def main():
     write_tables(out / "model_check.rst", "model check by mode and corner", check, [
         ("Model check by mode and corner in ps",
          ["Mode", "Corner", "Key setup, block", "Key setup, model", "Largest difference at", "Port",
-          "Block", "Model", "Difference", "Allowed", "Result"], model_check_rows(arguments.checks, checks))])
+          "Block", "Model", "Difference", "Allowed", "SRAM pins from inputs", "Outputs from SRAMs", "Result"],
+         model_check_rows(arguments.checks, checks))])
 
     out.mkdir(parents=True, exist_ok=True)
     for path, text in PENDING.items():
