@@ -485,11 +485,13 @@ which the two differ most.
 
 Both SRAMs ship with one typical Liberty view, which the flow copies for
 every corner and times with a 10% derate in place of the 5% on every
-other cell and net. No port path passes through an SRAM pin (OpenSTA
-found no path from an input port through an SRAM pin and none from an
-SRAM pin to an output port, on the hand-off database of run pass-2), so
-the port arcs above do not rest on the SRAM views. This was not
-repeated on later runs. What does rest on them is the block's internal
+other cell and net. No port path passes through an SRAM pin: the model
+check's block session (section 8.5) searches, in each mode and corner,
+every path from an input port to an SRAM pin and from an SRAM pin to an
+output port, at both setup and hold, and fails if it finds one. On the
+hand-off of run rel-3 it found none at any mode and corner (the two
+SRAM columns of the table in section 8.5), so the port arcs above do
+not rest on the SRAM views. What does rest on them is the block's internal
 timing, which the sign-off marks as an estimate for every path that
 touches an SRAM, and the SRAM power behind the currents and drop of
 section 6.
@@ -536,19 +538,14 @@ DRC and LVS decks apply unchanged.
 10. Known limits and open items
 ===============================
 
-The block is signed off. Release 1.0 is the hand-off of run rel-2,
-whose sign-off verdict is SIGNOFF PASS in both modes at SS, TT and FF.
-The pending list holds one row of the project's own, below.
-
-=================  ==============================================================================
-Item               State (run rel-2)
-=================  ==============================================================================
-clock_report       clock-tree pin slew up to 127.4 ps at SS against the 85 ps of the constraints'
-                   clock-path limit, on 2 pins of one net behind a repeater that the first ECO
-                   round added (the input of rule SRAM 1's clock buffer and of the repeater
-                   ahead of rule SRAM 3's, in subset 0); the register clock pins read at most
-                   40.6 ps at TT
-=================  ==============================================================================
+The block is signed off. Release 1.1 is the hand-off of run rel-3,
+whose sign-off verdict is SIGNOFF PASS in both modes at SS, TT and FF,
+with every own check passing. The pending list holds no row. In release
+1.0 (run rel-2) the clock tree held two pins at up to 127.4 ps at SS
+behind a repeater of the first ECO round; in rel-3 every tree pin is
+within 73.4 ps at SS, 72.0 at TT and 72.8 at FF, against the
+constraints' clock-path limit of 85 ps, and the register clock pins
+within 40.7 ps at TT.
 
 The chip should also know the limits below.
 
@@ -562,8 +559,8 @@ The chip should also know the limits below.
   at 0 only, and ``scan_out`` was not compared.
 - One set of RC rules serves every corner, so the slow and fast
   corners differ in their cells alone.
-- Setup is met with +10.3 ps and hold with +6.8 ps at the worst mode
-  and corner (run rel-2).
+- Setup is met with +10.5 ps and hold with +6.8 ps at the worst mode
+  and corner (run rel-3).
 - The SRAM views are typical only, so the internal timing of every
   path that touches an SRAM is an estimate.
 
@@ -589,8 +586,10 @@ Its defaults read ``build/tanaro_cls/views``,
 ``build/signoff/tanaro_cls``. The script stops with a message, and
 leaves the tables as they were, when a file, a pin, an arc, a port
 figure, a reference arrival, a feed point or a figure that it needs is
-missing. The tables were written from run rel-2's views, own checks
-and sign-off, at commit 121157a.
+missing. The tables were written from run rel-3's views, own checks
+and sign-off, at commit ba08027, with the model check of commit 97aab7d
+run on the same views after the release run (its SRAM port-path
+query).
 
 Appendix A. Pin list
 ====================

@@ -55,8 +55,8 @@ left out. ``ENGINES_PER_SUBSET`` is set from the trial synthesis to come
 nearest that size, and four engines came nearest. The sign-off limits
 carry a ceiling of 100,000 synthesized cells, twice the planned size,
 because synthesis settings alone move the count by half. The frozen
-netlist synthesizes to 33,882 cells, and the release run (rel-2) places
-40,797 cells without taps and fill (50,775 with taps).
+netlist synthesizes to 33,882 cells, and the release run of 1.1 (rel-3)
+places 40,707 cells without taps and fill (50,685 with taps).
 
 Each engine holds its own copy of its subset's tree, so the node SRAM
 count is three times the engine count, and the block holds 12 node SRAMs

@@ -72,6 +72,9 @@ rel-1    b036d75   sign-off      +10.3     0     +6.8   -         40,797 (10)  0
 rel-2    121157a   sign-off      +10.3     0     +6.8   -         40,797 (10)  0      ``release_1_0.rst``
 eco-18   121157a+  ECO           +2.5      0     -7.5   -         -            0      ``release_1_0.rst``
 eco-19   121157a+  ECO           +2.5      0     +6.8   -         -            0      ``release_1_0.rst``
+eco-20   ba08027   ECO           +2.5      0     -7.5   -         40,391 (9)   0      ``release_1_1.rst``
+eco-21   ba08027   ECO           +2.5      0     +6.8   -         40,707 (11)  0      ``release_1_1.rst``
+rel-3    ba08027   sign-off      +10.5     0     +6.8   -         40,707 (11)  0      ``release_1_1.rst``
 =======  ========  ============  ========  ====  =====  ========  ===========  =====  =======================
 
 Cells are standard-cell instances (taps included, the 24 macros not).
@@ -98,6 +101,8 @@ scripts that were committed only later, in the state recorded with them.
 (9) Without the 9,978 taps and the fill and decap cells; 50,369 with taps.
 
 (10) Without the 9,978 taps and the fill and decap cells; 50,775 with taps.
+
+(11) Without the 9,978 taps and the fill and decap cells; 50,685 with taps.
 
 Runs place-2 to drt-2 are the stages of pass-1 in a clean clone of
 812c321; eco-1 to eco-5 ran the ECO scripts of the commits named on
@@ -143,3 +148,11 @@ eco-18 and eco-19 ran both ECO rounds again on a copy of rel-1's
 finished route, with the tree repair fix of the commit that follows the
 release commit (121157a+ is 121157a with that fix, uncommitted at the
 time); their slacks are OpenROAD's after extraction.
+
+rel-3 is the release run of 1.1, one ``make signoff THREADS=8`` in a
+fresh clone of ba08027 with an empty ``build/``. Its databases up to
+the finished route are byte-identical to rel-2's (cts-8, grt-9 and
+drt-4 give its stage figures), and its ECO rounds eco-20 and eco-21
+wrote databases byte-identical to eco-18's and eco-19's. Their slacks
+are OpenROAD's after extraction; the hold figure of rel-3 is the
+sign-off's worst over both modes and all corners.
