@@ -278,6 +278,9 @@ check-abstract  2 differences or reserved-track hits
 check-sdc       129 figures differ from the committed constraints
 ==============  ==============================================================
 
+CI (``.ci/run``, which calls ``make ci``) passed in a fresh clone of
+the release commit 9cada93 with an empty environment, in 559 s.
+
 9. Not checked, and open
 ========================
 

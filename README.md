@@ -80,8 +80,8 @@ The test command, which CI runs, is:
 It runs lock, design, bench, mutants and coverage through `signoff`, the
 flow through global placement with its log checks and the floorplan and
 scan check, and `signoff run --early` on the placed database. It took
-9 minutes (534 s) on eight threads at commit bdaf2b5, in a fresh clone
-with an empty environment.
+9 minutes (559 s) on eight threads at commit 9cada93, the release
+commit of 1.1, in a fresh clone with an empty environment.
 
 | Command | What it does |
 |---|---|
