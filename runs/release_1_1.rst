@@ -291,7 +291,7 @@ the release commit 9cada93 with an empty environment, in 559 s.
   switch to the shift mode with the functional derates in place.
 - The IR solver joins each SRAM's supply pins into one node, in the
   sign-off and the own record alike, so the margin to 3% without that
-  bridging is not established (IR grid runs, section 4).
+  bridging is not established (Power grid for the strap feed, section 4).
 - Clock nets detour through the congested middle column, where all of
   global routing's 2,005 overflow lies. The engine logic is not fenced.
   One control mutant survives; it is equivalent at the ports
