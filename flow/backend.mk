@@ -18,12 +18,12 @@ FINAL_FILES    := odb gds v spef def
 # Stage inputs
 # ------------------------------------------------------------------
 
-$(eval $(call stage_inputs,$(RUN_DIR)/4_cts.inputs,$(BACKEND_COMMON) flow/cts.tcl flow/tree_slew.tcl flow/scan_order.tcl $(RUN_DIR)/3_place.odb,THREADS=$(THREADS)))
-$(eval $(call stage_inputs,$(RUN_DIR)/5_route.inputs,$(BACKEND_COMMON) flow/route.tcl flow/tree_slew.tcl $(RUN_DIR)/4_cts.odb,THREADS=$(THREADS)))
+$(eval $(call stage_inputs,$(RUN_DIR)/4_cts.inputs,$(BACKEND_COMMON) flow/cts.tcl flow/hold_recovery.tcl flow/tree_slew.tcl flow/scan_order.tcl $(RUN_DIR)/3_place.odb,THREADS=$(THREADS)))
+$(eval $(call stage_inputs,$(RUN_DIR)/5_route.inputs,$(BACKEND_COMMON) flow/route.tcl flow/hold_recovery.tcl flow/tree_slew.tcl $(RUN_DIR)/4_cts.odb,THREADS=$(THREADS)))
 $(eval $(call stage_inputs,$(RUN_DIR)/6_final.inputs,$(BACKEND_COMMON) flow/finish.tcl $(RUN_DIR)/5_route.odb $(PLATFORM_STAMP),THREADS=$(THREADS)))
-$(eval $(call stage_inputs,$(RUN_DIR)/7_eco_route.inputs,$(BACKEND_COMMON) flow/eco.tcl flow/eco_tree.tcl flow/tree_slew.tcl flow/eco_place.tcl flow/eco_route.tcl $(RUN_DIR)/6_final.odb $(RUN_DIR)/6_final.spef,THREADS=$(THREADS)))
+$(eval $(call stage_inputs,$(RUN_DIR)/7_eco_route.inputs,$(BACKEND_COMMON) flow/eco.tcl flow/hold_recovery.tcl flow/eco_tree.tcl flow/tree_slew.tcl flow/eco_place.tcl flow/eco_route.tcl $(RUN_DIR)/6_final.odb $(RUN_DIR)/6_final.spef,THREADS=$(THREADS)))
 $(eval $(call stage_inputs,$(RUN_DIR)/7_eco.inputs,$(BACKEND_COMMON) flow/finish.tcl $(RUN_DIR)/7_eco_route.odb $(PLATFORM_STAMP),THREADS=$(THREADS)))
-$(eval $(call stage_inputs,$(RUN_DIR)/8_eco_route.inputs,$(BACKEND_COMMON) flow/eco_hold.tcl flow/eco_tree.tcl flow/tree_slew.tcl flow/eco_place.tcl flow/eco_route.tcl $(RUN_DIR)/7_eco.odb $(RUN_DIR)/7_eco.spef,THREADS=$(THREADS)))
+$(eval $(call stage_inputs,$(RUN_DIR)/8_eco_route.inputs,$(BACKEND_COMMON) flow/eco_hold.tcl flow/hold_recovery.tcl flow/eco_tree.tcl flow/tree_slew.tcl flow/eco_place.tcl flow/eco_route.tcl $(RUN_DIR)/7_eco.odb $(RUN_DIR)/7_eco.spef,THREADS=$(THREADS)))
 $(eval $(call stage_inputs,$(RUN_DIR)/8_eco.inputs,$(BACKEND_COMMON) flow/finish.tcl $(RUN_DIR)/8_eco_route.odb $(PLATFORM_STAMP),THREADS=$(THREADS)))
 $(eval $(call stage_inputs,$(FINAL_DIR)/handoff.inputs,$(RUN_DIR)/$(HANDOFF_FROM).gds,HANDOFF_FROM=$(HANDOFF_FROM)))
 VIEW_MODES     := func shift
@@ -169,5 +169,5 @@ $(VIEWS_DIR)/README.rst: doc/views.rst
 .PHONY: routed-image
 routed-image: $(RUN_DIR)/reports/routed.png
 
-$(RUN_DIR)/reports/routed.png: $(FINAL_DIR)/tanaro_cls.gds flow/routed_image.py
-	$(PYTHON_EXE) flow/routed_image.py $< $@
+$(RUN_DIR)/reports/routed.png: $(FINAL_DIR)/tanaro_cls.gds $(PLATFORM_STAMP) flow/routed_image.py
+	$(PYTHON_EXE) flow/routed_image.py $< $@ $(FINAL_DIR)/tanaro_cls.def $(PLATFORM7_DIR) $(RUN_DIR)/reports/routed_cells.png

@@ -6,6 +6,7 @@ suppress_message STA 1212
 set analysis_corners {SS FF}
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] stage_figures.tcl]
+source [file join [file dirname [info script]] hold_recovery.tcl]
 
 load_stage $run_dir/3_place.odb
 read_constraints func
@@ -532,8 +533,11 @@ set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 # are freed for hold repair, since each gives more delay than a buffer.
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R *_ASAP7_75t_R}]
 hide_synchronizer_hold
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
-repair_shift_hold 10 10
+set hold_report $report_dir/cts_hold_cells.rpt
+file delete -force $hold_report
+report_hold_repair $hold_report cts func [counted_hold_repair func -hold_margin 10 -max_buffer_percent 30]
+report_hold_repair $hold_report cts shift [counted_hold_repair shift -hold_margin 10 -max_buffer_percent 10]
+recover_hold_cells 50 15 $hold_report cts
 show_synchronizer_hold $report_dir/cts_synchronizer_hold.rpt
 set_dont_use $dont_use_cells
 

@@ -7,6 +7,7 @@ set analysis_corners {SS FF}
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] stage_figures.tcl]
 source [file join [file dirname [info script]] eco_place.tcl]
+source [file join [file dirname [info script]] hold_recovery.tcl]
 
 set source_stage [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "6_final"}]
 set eco_stage    [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "7_eco"}]
@@ -282,16 +283,20 @@ close $handle
 # ------------------------------------------------------------------
 
 repair_design -slew_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin 30 -repair_tns 100 -max_passes 10
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin 25 -repair_tns 100 -max_passes 10
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+
+# Hold may not take setup below the 25 ps that the hand-off keeps, and
+# hold cells on paths short of 50 ps are stepped down after it.
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R *_ASAP7_75t_R}]
 hide_synchronizer_hold
-repair_timing -hold -hold_margin 8 -max_buffer_percent 10
-eco_constraints shift
-repair_timing -hold -hold_margin 8 -max_buffer_percent 5
-eco_constraints func
+set hold_report $report_dir/${eco_stage}_hold_cells.rpt
+file delete -force $hold_report
+report_hold_repair $hold_report $eco_stage func [counted_hold_repair func -hold_margin 8 -setup_margin 25 -max_buffer_percent 10]
+report_hold_repair $hold_report $eco_stage shift [counted_hold_repair shift -hold_margin 8 -setup_margin 25 -max_buffer_percent 5]
+recover_hold_cells 50 15 $hold_report $eco_stage
 show_synchronizer_hold $report_dir/${eco_stage}_synchronizer_hold.rpt
 set_dont_use $dont_use_cells
 

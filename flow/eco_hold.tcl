@@ -7,6 +7,7 @@ set analysis_corners {SS FF}
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] stage_figures.tcl]
 source [file join [file dirname [info script]] eco_place.tcl]
+source [file join [file dirname [info script]] hold_recovery.tcl]
 
 set source_stage [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "7_eco"}]
 set eco_stage    [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "8_eco"}]
@@ -45,24 +46,31 @@ set handle [open $eco_report a]
 # The first round repaired hold to 8 ps on the finished route's
 # parasitics (8.3 ps worst in its view) and read -7.4 ps at FF on
 # u_merge.transfer_q[46] once routed and extracted. This round therefore
-# repairs to 15 ps on the extracted ECO result, in both modes, and
-# setup keeps 10 ps at SS. Note that a net which a new buffer splits
+# repairs to 15 ps on the extracted ECO result, in both modes, and may
+# not take setup at SS below the 25 ps that the hand-off keeps. Hold
+# cells on paths short of 50 ps are stepped down after it, since
+# nothing follows this round. Note that a net which a new buffer splits
 # keeps its extracted wire in this view, so its driver can speed up
 # once the round is extracted. On pass-2's database the QN net of
 # u_subset2.g_engine[1].u_engine.ram_address_q[7]_reg lost its far SI
 # load this way, and hold at the SRAM pin behind it went from 15.0 to
 # 5.4 ps.
 set hold_margin  15
-set setup_margin 10
+set setup_margin 25
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R *_ASAP7_75t_R}]
 hide_synchronizer_hold
 report_slack $handle before func
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 5
-eco_constraints shift
+set hold_report $report_dir/${eco_stage}_hold_cells.rpt
+file delete -force $hold_report
+report_hold_repair $hold_report $eco_stage func [counted_hold_repair func -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 5]
+read_constraints shift
 report_slack $handle before shift
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 5
+read_constraints func
+report_hold_repair $hold_report $eco_stage shift [counted_hold_repair shift -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 5]
+recover_hold_cells 50 $hold_margin $hold_report $eco_stage
+read_constraints shift
 report_slack $handle repaired shift
-eco_constraints func
+read_constraints func
 report_slack $handle repaired func
 show_synchronizer_hold $report_dir/${eco_stage}_synchronizer_hold.rpt
 set_dont_use $dont_use_cells

@@ -3,20 +3,6 @@
 # ------------------------------------------------------------------
 
 # ------------------------------------------------------------------
-# Mode switch
-# ------------------------------------------------------------------
-
-# The SDC counts its port delays from the mean clock arrival, which it
-# measures as it is read. The derates of the mode before are taken out
-# first, so that the measure is the one that the sign-off takes in a
-# session of its own. With them in place the shift SDC chose another
-# reference register for the scan inputs, 2.6 ps earlier at SS.
-proc eco_constraints {mode} {
-    unset_timing_derate
-    read_constraints $mode
-}
-
-# ------------------------------------------------------------------
 # Cells before the ECO
 # ------------------------------------------------------------------
 

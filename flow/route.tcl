@@ -6,6 +6,7 @@ suppress_message STA 1212
 set analysis_corners {SS FF}
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] stage_figures.tcl]
+source [file join [file dirname [info script]] hold_recovery.tcl]
 
 load_stage $run_dir/4_cts.odb
 set ::clock_tree_built 1
@@ -65,15 +66,20 @@ detailed_placement -max_displacement $legalize_reach
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/grt_congestion_repair_design.rpt
 estimate_parasitics -global_routing
 
-# LVT first, then SLVT for what is left, and RVT and HB cells for hold
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
+# LVT first, then SLVT for what is left, and RVT and HB cells for hold.
+# Setup is repaired to 30 ps here, ahead of the 25 ps that the hand-off
+# must keep, and hold repair may not take setup below 25 ps.
+repair_timing -setup -setup_margin 30 -repair_tns 100 -max_passes 10
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin 25 -repair_tns 100 -max_passes 10
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R *_ASAP7_75t_R}]
 hide_synchronizer_hold
-repair_timing -hold -hold_margin 15 -max_buffer_percent 30
-repair_shift_hold 15 10
+set hold_report $report_dir/grt_hold_cells.rpt
+file delete -force $hold_report
+report_hold_repair $hold_report grt func [counted_hold_repair func -hold_margin 15 -setup_margin 25 -max_buffer_percent 30]
+report_hold_repair $hold_report grt shift [counted_hold_repair shift -hold_margin 15 -setup_margin 25 -max_buffer_percent 10]
+recover_hold_cells 50 15 $hold_report grt
 show_synchronizer_hold $report_dir/grt_synchronizer_hold.rpt
 set_dont_use $dont_use_cells
 

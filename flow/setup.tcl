@@ -92,8 +92,12 @@ proc load_stage {database} {
 # A session can switch between the modes. A later read_sdc replaces
 # clocks, delays and cases that it sets again, but the functional
 # mode's case on scan_in has no counterpart in the shift mode, so it is
-# lifted here.
+# lifted here. The SDC counts its port delays from the mean clock
+# arrival, which it measures as it is read, so the derates of the mode
+# before are taken out first. With them in place the shift SDC chose
+# another reference register for the scan inputs, 2.6 ps earlier at SS.
 proc read_constraints {mode} {
+    unset_timing_derate
     read_sdc $::env(SDC_DIR)/tanaro_cls_$mode.sdc
     if {$mode eq "shift"} {
         unset_case_analysis [get_ports scan_in*]
@@ -103,10 +107,6 @@ proc read_constraints {mode} {
     }
 }
 
-# Hold repair in the shift mode, after the functional repair. The scan
-# paths (scan_in to the first flop of a chain, QN to SI along it) carry
-# data only with scan_en high, so the functional mode does not time
-# them. The session is left in the functional mode.
 # The two stages of a reset synchronizer are marked do-not-touch, so
 # hold repair cannot add delay between them and stops when it tries.
 # Their hold check is taken out of the repair's view with a flow-only
@@ -121,10 +121,4 @@ proc hide_synchronizer_hold {} {
 proc show_synchronizer_hold {report} {
     unset_path_exceptions -hold -to [get_pins $::synchronizer_d_pins]
     report_checks -path_delay min -to [get_pins $::synchronizer_d_pins] -group_path_count 2 -format end >> $report
-}
-
-proc repair_shift_hold {margin percent} {
-    read_constraints shift
-    repair_timing -hold -hold_margin $margin -max_buffer_percent $percent
-    read_constraints func
 }
