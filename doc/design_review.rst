@@ -6,13 +6,14 @@
 Tanaro-CLS Design Review
 =============================
 
-The plan was reviewed twice against the statement of work, each time by
-readers who had no part in writing it and who worked concrete cases
-through it. The first review took the plan as first written. The second
-took the plan as fixed after the first, and its case S1 replaces the fix
-of R8. Each finding below was shown by a failing case. The tables give
-the case, its severity, the fix now in the specification, and the test
-or run that covers it.
+The plan was reviewed twice against the statement of work before the
+RTL, each time by readers who had no part in writing it and who worked
+concrete cases through it. The first review took the plan as first
+written. The second took the plan as fixed after the first, and its case
+S1 replaces the fix of R8. The plan for release 1.2 was reviewed
+against the records and scripts of release 1.1 (section 3).
+Each finding below was shown by a failing case. The tables give the
+case, its severity, the fix, and the test or run that covers it.
 
 The repository's history records both reviews before the RTL. The fixes
 of both are already in the first commit of the Tanaro-CLS Interface
@@ -171,3 +172,93 @@ before the affected RTL was written.
      - After a ring reset the ring node neither forwards nor decodes any
        word until the next word with ``sof``.
      - bench run ``test=resets`` (reset spanning two frames)
+
+3. Release 1.2 plan review
+==========================
+
+The plan for release 1.2 takes up what release 1.1 (run rel-3) left
+open: hold cells that cost setup, the congestion at the rule SRAMs, and
+the IR figure without SRAM pin bridging. Its review against the run
+records and flow scripts of release 1.1 gave five findings, all serious.
+Where the answer is the release run itself, the last column names it as
+the release 1.2 run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The flow has no step that takes back hold cells once setup needs
+       the time. Two HB4xp67 hold cells of the clock-tree stage
+       (``hold12302``, ``hold12303``, 87.6 and 84.8 ps at SS) sit on the
+       node-fetch loop of engine 0 in subset 1, the worst path of rel-3
+       at +10.5 ps. With the smallest cells of the family the loop has
+       +112.6 ps and keeps +27.1 ps of hold at FF (Release run of 1.1,
+       section 6).
+     - serious
+     - Every stage follows its hold repair with a pass that steps hold
+       cells down to smaller delay cells, or takes them out, while the
+       hold through each cell keeps its margin in both modes at both
+       corners.
+     - release 1.2 run: setup of each node-fetch loop after each ECO
+       round, and the hold cells by mode before and after the pass
+   * - P2
+     - Global routing leaves 2,005 overflow, all of it at x 120 to
+       170 um over rule SRAMs 0 and 1 and their compare channel in each
+       band, almost all of it on vertical layers (M5 1,247, M3 444).
+       Over the macros only M5, 62% of it taken by straps, and M7 run
+       north to south. The channel of pair 1 does not overflow.
+     - serious
+     - The vertical traffic over rule SRAMs 0 and 1 and into their
+       channel (their read data, the table-write bus, clock and ring
+       nets) is taken at its cause, and judged against the channel of
+       pair 1. A change to the M5 straps is judged against the
+       unbridged IR figure of P3.
+     - release 1.2 run: global-route overflow by layer and position,
+       before and after
+   * - P3
+     - The IR figures bridge each SRAM's supply pins into one node, in
+       the sign-off and in the own IR record alike, so current crosses
+       each macro between straps with no resistance. The 2.30% and
+       2.35% of rel-3 rest on that bridge, while the specification's
+       ladder gives 2.65% with no bridge and 1.83% with ideal ones, so
+       the margin to 3% is not established.
+     - serious
+     - The own IR record draws each SRAM's current at its own supply
+       pins and joins them only through the block's grid, and judges
+       that drop against 3% at TT. The bridged figure stays beside it
+       for comparison with the sign-off.
+     - release 1.2 run: own IR record, VDD and VSS, with and without
+       bridging; the record's bad input (every load doubled) fails
+   * - P4
+     - The IR load counts the SRAMs twice: the sign-off adds the
+       specification's 1.5 and 3 mW per macro (54.0 mW) to what their
+       Liberty views give on the workload (61.2 mW), so the 127.9 mW of
+       rel-3 holds both. The drop is judged at TT only, and at SS, 0.63 V
+       it is 1.2 times the TT figure (run ir-2), because the SRAMs'
+       stated power does not fall with the supply.
+     - serious
+     - The double count stays, since the sign-off adds the stated
+       figures by its own rule and the larger load only raises the drop.
+       The documents say so and give the split (Tanaro-CLS Integration
+       Notes, section 6.3). The own IR record gives the drop with the
+       specification's SRAM figures alone beside it, and SS, 0.63 V
+       beside TT.
+     - release 1.2 run: own IR record at both loads and both corners;
+       power-by-group table from the release run's sign-off
+   * - P5
+     - ``core_clk`` enters on the south edge at x 141.2 to 149.2 um, at
+       the foot of the pair-0 channel of the south band and inside the
+       congested column of P2, so the root of the tree starts in the
+       gcells that overflow.
+     - serious
+     - The pin moves along the south edge out of the congested column.
+       If it stays, clock wire on over-capacity gcells is measured with
+       the root net left out.
+     - release 1.2 run: clock wire on over-capacity gcells at global
+       route, before and after

@@ -326,6 +326,40 @@ drop on the hand-off database is compared with the sign-off's below.
 
 .. include:: tables/ir_record.rst
 
+6.3 Power by group
+------------------
+
+The sign-off's power analysis of run rel-3 timed the final netlist with
+its extracted parasitics at TT, with the activity of the bench's
+workload run and the core clock at the signed-off 1111 ps. Its total is
+split by group below.
+
+.. include:: tables/power_groups.rst
+
+The total counts every SRAM twice. The SRAMs' Liberty views give each
+of them about 2.55 mW on the workload, 61.2 mW for all 24, and the
+sign-off adds the specification's 1.5 mW per node SRAM and 3 mW per rule
+SRAM to each instance, 54.0 mW in all, as the ``[power]`` table of the
+sign-off configuration states. The SRAMs' 115.2 mW and the block's
+127.9 mW hold both parts. With the specification's SRAM figures alone
+the block would draw 66.6 mW, and with the Liberty views alone 73.9 mW.
+The currents and the drop of section 6.2 rest on the full 127.9 mW. The
+standard cells draw 12.6 mW, a tenth of the total. Because the SRAM
+views are typical only, every SRAM figure is an estimate.
+
+The table is written by ``doc/scripts/power_table.py`` from the
+sign-off's report and instance table and the stated SRAM figures in
+``signoff/tanaro_cls.limits.toml``. After the sign-off of a run it is
+refreshed from the project's root with the run's name:
+
+::
+
+    python3 doc/scripts/power_table.py --run NAME
+
+The script stops with a message, and leaves the table as it was, when a
+figure is missing or when the instance power and the stated SRAM
+figures do not add up to the sign-off's total.
+
 7. Reserved M7 tracks
 =====================
 

@@ -12,97 +12,85 @@ functional mode, from OpenROAD at the stage named, with the SDC's
 derates and uncertainty. A dash marks a figure that the run did not
 produce. Each run has a short record of its own in this folder.
 
-=======  ========  ============  ========  ====  =====  ========  ===========  =====  =======================
-Run      Commit    Stage         WNS (ps)  TNS   Hold   Overflow  Cells        DRC    Record
-=======  ========  ============  ========  ====  =====  ========  ===========  =====  =======================
-synth-1  64cbb6a   synthesis     -         -     -      -         33,906       -      ``trial_synthesis.rst``
-place-1  68403e6   placement     +138.7    0     -7.6   -         45,801       -      ``trial_synthesis.rst``
-ir-1     68403e6   IR estimate   -         -     -      -         -            -      ``ir_grid.rst``
-ir-2     51ae443   IR estimate   -         -     -      -         -            -      ``ir_grid.rst``
-grt-2    51ae443   global route  -         -     -      0         45,801       -      ``ir_grid.rst``
-early-1  68403e6   early check   -         -     -      -         -            -      ``early_check.rst``
-early-2  7d5f36b   early check   -         -     -      -         -            -      ``early_check.rst``
-trial-1  28492ad   netlist       -         -     -      -         45,801       -      ``trial_checks.rst``
-cts-1    68403e6   clock tree    +26.9     0     +9.8   -         -            -      ``backend_first.rst``
-grt-1    68403e6   global route  +15.3     0     +8.0   459       -            -      ``backend_first.rst``
-drt-1    68403e6   detail route  +29.9     0     -10.9  -         44,006 (1)   0      ``backend_first.rst``
-trial-2  70a3940   sign-off      +42.7     0     -77.5  -         44,006 (1)   0      ``trial_routed.rst``
-place-2  812c321   placement     +138.7    0     -      -         45,860       -      ``first_pass.rst``
-cts-2    812c321   clock tree    +47.9     0     +7.4   -         -            -      ``first_pass.rst``
-grt-3    812c321   global route  +24.3     0     +7.1   1,874     -            -      ``first_pass.rst``
-drt-2    812c321   detail route  +37.8     0     +1.0   -         45,890 (2)   0      ``first_pass.rst``
-eco-1    2ca7e7f   ECO           -         -     -      -         -            10116  ``first_pass.rst``
-eco-2    51a1d55   ECO           -         -     -      -         -            -      ``first_pass.rst``
-eco-3    e5a03fd   ECO           -         -     -      -         -            -      ``first_pass.rst``
-eco-4    473da5c   ECO           -         -     -      -         -            -      ``first_pass.rst``
-eco-5    8e164dd   ECO           -         -     -      -         -            -      ``first_pass.rst``
-pass-1   078e41c   sign-off      +45.9     0     -23.8  -         45,890 (2)   0      ``first_pass.rst``
-eco-6    fe7d8a2+  ECO           -         -     -      -         -            -      ``second_pass.rst``
-eco-7    5763b35   ECO           -         -     -      -         -            -      ``second_pass.rst``
-eco-8    5763b35   ECO           -         -     -      -         -            -      ``second_pass.rst``
-eco-9    3f12b6c   ECO           -         -     -      -         -            -      ``second_pass.rst``
-eco-10   18a41f7   ECO           +38.1     0     -7.4   -         45,988 (3)   0      ``second_pass.rst``
-pass-2   a2820f7   sign-off      +46.0     0     -20.0  -         45,988 (3)   0      ``second_pass.rst``
-ir-3     16086f4+  IR record     -         -     -      -         -            -      ``ir_grid.rst``
-ir-4     16086f4+  IR record     -         -     -      -         -            -      ``ir_grid.rst``
-scan-1   16086f4   clock tree    +47.9     0     +7.4   -         -            -      ``third_pass.rst``
-scan-3   16086f4+  clock tree    +52.9     0     +7.4   -         -            -      ``third_pass.rst``
-cts-3    506b117+  clock tree    +25.0     0     +6.7   -         -            -      ``third_pass.rst``
-cts-4    c1f2685+  clock tree    +25.0     0     +7.4   -         -            -      ``third_pass.rst``
-grt-4    c1f2685+  global route  -         -     -      1,998     -            -      ``third_pass.rst``
-eco-11   c1f2685+  ECO           +37.1     0     -4.1   -         -            0      ``third_pass.rst``
-eco-12   c1f2685+  ECO           +38.0     0     +5.4   -         -            0      ``third_pass.rst``
-grt-5    0309b8a   global route  -         -     -      -         -            -      ``third_pass.rst``
-grt-6    0309b8a+  global route  -         -     -      -         -            -      ``third_pass.rst``
-cts-6    bb6edeb   clock tree    +1.3      0     +7.4   -         -            -      ``third_pass.rst``
-cts-7    ca39782   clock tree    +1.3      0     +7.4   -         -            -      ``third_pass.rst``
-grt-8    ca39782   global route  +8.5      0     +1.8   1,873     -            -      ``third_pass.rst``
-drt-3    ca39782   detail route  +8.4      0     -1.3   -         40,244 (4)   0      ``third_pass.rst``
-eco-13   104193d   ECO           +8.4      0     -1.9   -         40,302 (5)   0      ``third_pass.rst``
-eco-14   104193d   ECO           +8.3      0     +6.8   -         40,723 (6)   0      ``third_pass.rst``
-pass-3   3d50115   sign-off      +14.7     0     +6.8   -         40,723 (6)   0      ``third_pass.rst``
-eco-15   7e55c2f   ECO           +8.2      0     +6.8   -         40,831 (7)   0      ``third_pass.rst``
-pass-3b  c19db8b   sign-off      -         -     -      -         40,831 (7)   -      ``third_pass.rst``
-cts-8    b036d75   clock tree    -0.4      -0.4  +7.4   -         -            -      ``release_1_0.rst``
-grt-9    b036d75   global route  +10.4     0     +7.1   2,005     -            -      ``release_1_0.rst``
-drt-4    b036d75   detail route  +1.4      0     +3.0   -         40,319 (8)   0      ``release_1_0.rst``
-eco-16   b036d75   ECO           +2.3      0     -42.7  -         40,391 (9)   0      ``release_1_0.rst``
-eco-17   b036d75   ECO           +2.3      0     +6.8   -         40,797 (10)  0      ``release_1_0.rst``
-rel-1    b036d75   sign-off      +10.3     0     +6.8   -         40,797 (10)  0      ``release_1_0.rst``
-rel-2    121157a   sign-off      +10.3     0     +6.8   -         40,797 (10)  0      ``release_1_0.rst``
-eco-18   121157a+  ECO           +2.5      0     -7.5   -         -            0      ``release_1_0.rst``
-eco-19   121157a+  ECO           +2.5      0     +6.8   -         -            0      ``release_1_0.rst``
-eco-20   ba08027   ECO           +2.5      0     -7.5   -         40,391 (9)   0      ``release_1_1.rst``
-eco-21   ba08027   ECO           +2.5      0     +6.8   -         40,707 (11)  0      ``release_1_1.rst``
-rel-3    ba08027   sign-off      +10.5     0     +6.8   -         40,707 (11)  0      ``release_1_1.rst``
-=======  ========  ============  ========  ====  =====  ========  ===========  =====  =======================
+=======  ========  ============  ========  ====  =====  ========  ======  =====  =======================
+Run      Commit    Stage         WNS (ps)  TNS   Hold   Overflow  Cells   DRC    Record
+=======  ========  ============  ========  ====  =====  ========  ======  =====  =======================
+synth-1  64cbb6a   synthesis     -         -     -      -         33,882  -      ``trial_synthesis.rst``
+place-1  68403e6   placement     +138.7    0     -7.6   -         35,707  -      ``trial_synthesis.rst``
+ir-1     68403e6   IR estimate   -         -     -      -         -       -      ``ir_grid.rst``
+ir-2     51ae443   IR estimate   -         -     -      -         -       -      ``ir_grid.rst``
+grt-2    51ae443   global route  -         -     -      0         35,823  -      ``ir_grid.rst``
+early-1  68403e6   early check   -         -     -      -         -       -      ``early_check.rst``
+early-2  7d5f36b   early check   -         -     -      -         -       -      ``early_check.rst``
+trial-1  28492ad   netlist       -         -     -      -         35,823  -      ``trial_checks.rst``
+cts-1    68403e6   clock tree    +26.9     0     +9.8   -         -       -      ``backend_first.rst``
+grt-1    68403e6   global route  +15.3     0     +8.0   459       -       -      ``backend_first.rst``
+drt-1    68403e6   detail route  +29.9     0     -10.9  -         44,006  0      ``backend_first.rst``
+trial-2  70a3940   sign-off      +42.7     0     -77.5  -         44,006  0      ``trial_routed.rst``
+place-2  812c321   placement     +138.7    0     -      -         35,882  -      ``first_pass.rst``
+cts-2    812c321   clock tree    +47.9     0     +7.4   -         -       -      ``first_pass.rst``
+grt-3    812c321   global route  +24.3     0     +7.1   1,874     -       -      ``first_pass.rst``
+drt-2    812c321   detail route  +37.8     0     +1.0   -         45,890  0      ``first_pass.rst``
+eco-1    2ca7e7f   ECO           -         -     -      -         -       10116  ``first_pass.rst``
+eco-2    51a1d55   ECO           -         -     -      -         -       -      ``first_pass.rst``
+eco-3    e5a03fd   ECO           -         -     -      -         -       -      ``first_pass.rst``
+eco-4    473da5c   ECO           -         -     -      -         -       -      ``first_pass.rst``
+eco-5    8e164dd   ECO           -         -     -      -         -       -      ``first_pass.rst``
+pass-1   078e41c   sign-off      +45.9     0     -23.8  -         45,890  0      ``first_pass.rst``
+eco-6    fe7d8a2+  ECO           -         -     -      -         -       -      ``second_pass.rst``
+eco-7    5763b35   ECO           -         -     -      -         -       -      ``second_pass.rst``
+eco-8    5763b35   ECO           -         -     -      -         -       -      ``second_pass.rst``
+eco-9    3f12b6c   ECO           -         -     -      -         -       -      ``second_pass.rst``
+eco-10   18a41f7   ECO           +38.1     0     -7.4   -         45,988  0      ``second_pass.rst``
+pass-2   a2820f7   sign-off      +46.0     0     -20.0  -         45,988  0      ``second_pass.rst``
+ir-3     16086f4+  IR record     -         -     -      -         -       -      ``ir_grid.rst``
+ir-4     16086f4+  IR record     -         -     -      -         -       -      ``ir_grid.rst``
+scan-1   16086f4   clock tree    +47.9     0     +7.4   -         -       -      ``third_pass.rst``
+scan-3   16086f4+  clock tree    +52.9     0     +7.4   -         -       -      ``third_pass.rst``
+cts-3    506b117+  clock tree    +25.0     0     +6.7   -         -       -      ``third_pass.rst``
+cts-4    c1f2685+  clock tree    +25.0     0     +7.4   -         -       -      ``third_pass.rst``
+grt-4    c1f2685+  global route  -         -     -      1,998     -       -      ``third_pass.rst``
+eco-11   c1f2685+  ECO           +37.1     0     -4.1   -         -       0      ``third_pass.rst``
+eco-12   c1f2685+  ECO           +38.0     0     +5.4   -         -       0      ``third_pass.rst``
+grt-5    0309b8a   global route  -         -     -      -         -       -      ``third_pass.rst``
+grt-6    0309b8a+  global route  -         -     -      -         -       -      ``third_pass.rst``
+cts-6    bb6edeb   clock tree    +1.3      0     +7.4   -         -       -      ``third_pass.rst``
+cts-7    ca39782   clock tree    +1.3      0     +7.4   -         -       -      ``third_pass.rst``
+grt-8    ca39782   global route  +8.5      0     +1.8   1,873     -       -      ``third_pass.rst``
+drt-3    ca39782   detail route  +8.4      0     -1.3   -         40,244  0      ``third_pass.rst``
+eco-13   104193d   ECO           +8.4      0     -1.9   -         40,302  0      ``third_pass.rst``
+eco-14   104193d   ECO           +8.3      0     +6.8   -         40,723  0      ``third_pass.rst``
+pass-3   3d50115   sign-off      +14.7     0     +6.8   -         40,723  0      ``third_pass.rst``
+eco-15   7e55c2f   ECO           +8.2      0     +6.8   -         40,831  0      ``third_pass.rst``
+pass-3b  c19db8b   sign-off      -         -     -      -         40,831  -      ``third_pass.rst``
+cts-8    b036d75   clock tree    -0.4      -0.4  +7.4   -         -       -      ``release_1_0.rst``
+grt-9    b036d75   global route  +10.4     0     +7.1   2,005     -       -      ``release_1_0.rst``
+drt-4    b036d75   detail route  +1.4      0     +3.0   -         40,319  0      ``release_1_0.rst``
+eco-16   b036d75   ECO           +2.3      0     -42.7  -         40,391  0      ``release_1_0.rst``
+eco-17   b036d75   ECO           +2.3      0     +6.8   -         40,797  0      ``release_1_0.rst``
+rel-1    b036d75   sign-off      +10.3     0     +6.8   -         40,797  0      ``release_1_0.rst``
+rel-2    121157a   sign-off      +10.3     0     +6.8   -         40,797  0      ``release_1_0.rst``
+eco-18   121157a+  ECO           +2.5      0     -7.5   -         40,391  0      ``release_1_0.rst``
+eco-19   121157a+  ECO           +2.5      0     +6.8   -         40,707  0      ``release_1_0.rst``
+eco-20   ba08027   ECO           +2.5      0     -7.5   -         40,391  0      ``release_1_1.rst``
+eco-21   ba08027   ECO           +2.5      0     +6.8   -         40,707  0      ``release_1_1.rst``
+rel-3    ba08027   sign-off      +10.5     0     +6.8   -         40,707  0      ``release_1_1.rst``
+=======  ========  ============  ========  ====  =====  ========  ======  =====  =======================
 
-Cells are standard-cell instances (taps included, the 24 macros not).
+Cells are placed standard-cell instances without taps, fill and decap,
+and the 24 macros are not counted. The synthesis row counts the mapped
+netlist, which holds 33,906 instances with the macros. Taps add 10,043
+cells in the floorplan of the first grid (place-1, drt-1 and trial-2)
+and 9,978 in every later floorplan, so rel-3 has 50,685 cells with taps.
+The counts were taken again by master from each run's synthesized
+netlist, database or sign-off report, all of which can still be read.
+grt-2 routed a placement on the widened grid of ir-2, not place-1's,
+and trial-1's checks read that same placement, so both rows give its
+cells. The other clock-tree and global-route rows give no count.
+
 The hold figure of place-1 is before any hold repair, with ideal clocks.
 Runs cts-1 to drt-1 ran the front end of commit 68403e6 with back-end
 scripts that were committed only later, in the state recorded with them.
-
-(1) Without the 10,043 taps and the fill and decap cells.
-
-(2) Without the 9,978 taps and the fill and decap cells; 55,868 with taps.
-
-(3) Without the 9,978 taps and the fill and decap cells; 55,966 with taps.
-
-(4) Without the 9,978 taps and the fill and decap cells; 50,222 with taps.
-
-(5) Without the 9,978 taps and the fill and decap cells; 50,280 with taps.
-
-(6) Without the 9,978 taps and the fill and decap cells; 50,701 with taps.
-
-(7) Without the 9,978 taps and the fill and decap cells; 50,809 with taps.
-
-(8) Without the 9,978 taps and the fill and decap cells; 50,297 with taps.
-
-(9) Without the 9,978 taps and the fill and decap cells; 50,369 with taps.
-
-(10) Without the 9,978 taps and the fill and decap cells; 50,775 with taps.
-
-(11) Without the 9,978 taps and the fill and decap cells; 50,685 with taps.
 
 Runs place-2 to drt-2 are the stages of pass-1 in a clean clone of
 812c321; eco-1 to eco-5 ran the ECO scripts of the commits named on
