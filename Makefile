@@ -168,7 +168,9 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT    := $(BUILD_DIR)/signoff
 
 .PHONY: ci ci-function ci-early signoff
-ci-function:
+# The configuration names the stack's extraction rules, so the platform
+# is derived before the first sign-off run.
+ci-function: $(PLATFORM_STAMP)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(SIGNOFF_OUT)/ci-function
 
 ci-early: $(RUN_DIR)/3_1_global_place.odb

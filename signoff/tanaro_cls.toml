@@ -23,6 +23,23 @@ gds = ["$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds",
        "$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds",
        "$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds"]
 
+# Every corner takes the stack script's seven-layer extraction rules, as
+# the flow does. Read against the seven-layer database, the kit's
+# ten-conductor rules give a wire with metal above and below it the
+# table of another layer pair (M3 between M2 and M4 gets that of M3
+# between M1 and M8), and so too little capacitance.
+[[corner]]
+name = "SS"
+rcx  = "build/platform7/rcx_patterns7.rules"
+
+[[corner]]
+name = "TT"
+rcx  = "build/platform7/rcx_patterns7.rules"
+
+[[corner]]
+name = "FF"
+rcx  = "build/platform7/rcx_patterns7.rules"
+
 # ------------------------------------------------------------------
 # Port drivers, loads and shift-mode budgets
 # ------------------------------------------------------------------
