@@ -40,6 +40,12 @@ Vt mix                          SLVT at most 25% of cells
 static IR drop                  at most 3% per rail
 ==============================  =================================================
 
+Two setup margins are the project's own and hold from release 1.2, so
+that a later ECO finds room. The worst setup slack at SS in the
+functional mode must be at least +25 ps in the sign-off, and each of the
+twelve node-fetch loops at least +50 ps at SS after the last ECO round
+(the flow's loop report).
+
 2. Throughput and sizing
 ========================
 
@@ -200,6 +206,13 @@ extraction rules (M7 then has the top layer's tables), the routing tracks
 and the KLayout layer map. The cell and SRAM abstracts have no geometry
 above M7.
 
+The flow and the sign-off both extract with the derived seven-layer
+rules. Read against the seven-layer database, the kit's ten-conductor
+rules give a wire with metal above and below it the table of another
+layer pair (an M3 wire between M2 and M4 reads the table of M3 between
+M1 and M8), so they gave 3.2% less wire capacitance than the derived
+rules on release 1.1's hand-off and its setup 8 ps more than the flow.
+
 M7 is vertical with a 64 nm pitch, and its track 0 lies 16 nm from the
 outline's lower-left corner. Tracks 0 to 3 of every 12 are reserved for
 top-level routing, so the floorplan blocks them for routing over the
@@ -227,11 +240,23 @@ M2     rails     row pitch                  two via columns to M5 per strap
 
 There is no metal above M7 and no via from a bump pad to M7, so the
 chip's M7 grid reaches the block only at the north and south ends of the
-block's M7 straps. Those ends are the signed-off feed, and the static
-drop is held to the specification's 3% per rail with it. A feed from
-supply bumps on a 50 um array is reported beside it for comparison only.
-The grid was sized at floorplan, as the run record on the power grid
+block's M7 straps. Those ends are the signed-off feed. The static drop
+is judged against the specification's 3% per rail with this feed at TT
+(0.70 V), the corner of the sign-off's power figure. A feed from supply
+bumps on a 50 um array is reported beside it for comparison only. The
+grid was sized at floorplan, as the run record on the power grid
 describes.
+
+Each SRAM abstract gives its supply as horizontal M4 pin stripes across
+the whole macro, 56 per net on the 256x64 and 62 on the 64x256, and the
+M5 straps drop onto them through V4 arrays. The abstract shows no supply
+metal that joins the stripes inside the macro, and the kit states no
+resistance for one. The drop is therefore taken with each SRAM drawing
+its current at its own pins, which join only through the block's grid
+(unbridged). The sign-off's IR solver joins all shapes of one instance
+pin in one node instead, so each SRAM carries current between straps
+over its height of 42 to 47 um without resistance (bridged). The bridged
+figure is lower and is kept only for comparison with the sign-off.
 
 8.1 Static drop
 ---------------
@@ -256,8 +281,6 @@ with M7 alone at the ends and the M6 vias          20.0 mV (2.85%)
 with the load placed by height                     18.5 mV (2.65%)
 with each SRAM row as an ideal bridge              12.8 mV (1.83%)
 via stacks to the rails                            below 0.1 mV
-sign-off, run pass-2, VDD and VSS                  16.0 and 16.4 mV
-                                                   (2.29% and 2.35%)
 =================================================  =====================
 
 A rail fed at both ends under a uniform load drops I r L / 8 at its
@@ -273,11 +296,76 @@ The via stacks to the rails carry about 0.6 uA each (29,812 stacks of
 23 ohm per net) and those under the SRAMs about 12 uA each (673 ten-cut
 V4 arrays per macro).
 
-The solver joins every supply pin of an SRAM in one node, so each SRAM
-bridges the grid over its height of 42 to 47 um. The sign-off's figure
-therefore lies between the ladder with and without ideal bridges. The
-SRAM abstract has no supply grid of its own, so every figure here is an
-estimate.
+The ladder spreads the load evenly across the width. The SRAMs draw 90%
+of it, and the node SRAM columns draw about 1.6 times the average per
+micron of width, so the straps over them carry more than an even share.
+The routed grid's unbridged drop (section 8.2) is therefore higher than
+the ladder's 2.65%.
+
+8.2 Drop of the routed grid
+---------------------------
+
+The project's own IR record (``ir-record``) solves the routed grid of
+the hand-off database in two dimensions with OpenROAD's IR solver, with
+the kit's resistances and the strap-end feed. Each SRAM's supply pins
+are taken off the net for the solve, and a load cell is placed on the M4
+landing of every V4 array on them (16,662 on VDD and 16,278 on VSS for
+the 24 SRAMs). A macro's current is shared equally among its pin
+stripes and then among the landings of each stripe. The load is the
+sign-off's instance power at TT, with the specification's SRAM power
+(1.5 mW per node SRAM, 3 mW per rule SRAM) added to each macro's own
+Liberty power, so the SRAMs count twice (61.2 and 54.0 mW). The record
+fails when this load differs from the sign-off's power figure by more
+than 0.2%. SS is solved at 0.63 V with the same load in watts, because
+the SRAM figures are fixed powers. The cells (12.6 mW) are not scaled
+down, which overstates the SS drop by about 2%.
+
+The record also solves two cases for comparison. One has the
+specification's SRAM power alone (66.6 mW), and the other joins the SRAM
+pins as the sign-off does. The table gives the worst drop at an
+instance pin for run ir-6, the record on the hand-off of release run
+rel-3.
+
+=====================================  ========  =========  =====  =====
+Case (strap-end feed)                  Load      Corner     VDD    VSS
+=====================================  ========  =========  =====  =====
+unbridged, judged                      127.9 mW  TT 0.70 V  3.01%  3.04%
+unbridged                              127.9 mW  SS 0.63 V  3.71%  3.76%
+unbridged, specification's SRAM power  66.6 mW   TT 0.70 V  1.58%  1.63%
+bridged, as the sign-off solves it     127.9 mW  TT 0.70 V  2.29%  2.35%
+sign-off, run rel-3                    127.9 mW  TT 0.70 V  2.30%  2.35%
+=====================================  ========  =========  =====  =====
+
+The worst pin on both rails is the node SRAM of subset 1, engine 2
+(21.1 mV on VDD, 21.3 mV on VSS), which is also where the sign-off finds
+its worst drop. With the bump feed the unbridged drop at TT is 0.88% on
+VDD and 2.23% on VSS.
+
+The grid of release 1.1 misses the 3% limit at TT by 0.01 and 0.04
+points with unbridged SRAM pins. M7 has no room for more or wider
+straps, and M5 carries most of the north-south current, so the M5 straps
+are to be widened on the same 2.16 um pitch. The table gives the same
+record with the M5 sheet resistance scaled to the wider straps on
+rel-3's database (runs ir-7 and ir-8). The SS figures of the wider straps
+are their TT figures scaled by (0.70 / 0.63) squared, the ratio that
+run ir-6 solved at 0.600 um.
+
+==============  ======  ======  ===============  ===============  ===========
+M5 strap width  TT VDD  TT VSS  SS VDD (scaled)  SS VSS (scaled)  M5 width
+                                                                  taken
+==============  ======  ======  ===============  ===============  ===========
+0.600 um        3.01%   3.04%   3.71%            3.76%            59%
+0.696 um        2.81%   2.85%   3.47%            3.52%            68%
+0.792 um        2.65%   2.69%   3.27%            3.32%            77%
+==============  ======  ======  ===============  ===============  ===========
+
+The widths are the next two of the kit's M5 width table, with the
+0.072 um spacing between the VDD and VSS straps kept. The M5 width
+taken is that of the two straps and their gap over the 2.16 um pitch.
+Signals use 4.2% of the M5 tracks in rel-3. More V4 and V5 cuts under wider straps are not
+counted, so the figures are slightly high. The SRAM abstract has no
+supply grid of its own, and the SRAM power is an estimate, so every
+figure here is an estimate.
 
 9. Clock tree
 =============
@@ -320,6 +408,31 @@ first gets a larger driver (the clock gates come from synthesis as
 ICGx1), and a net whose driver is already the largest gets a repeater
 for its far loads.
 
+9.1 Hold repair and recovery
+----------------------------
+
+Hold is repaired four times, after the clock tree, after global
+routing and in both ECO rounds, each time in the functional mode first
+and then in the shift mode. Setup is repaired ahead of each hold repair,
+to 30 ps at global routing and in the first ECO round, and from global
+routing on the hold repair may not take setup below 25 ps.
+
+Hold repair works one path at a time, so two cells can end up in series
+on a path that needed one, and each HB delay cell costs about three
+times as much at SS as it gives at FF. In release 1.1 two HB4xp67 cells
+from the clock tree (``hold12302`` and ``hold12303``) sat in series on
+the node-fetch loop of engine 0 in subset 1. Each fixed a short path
+from a ``node_q`` register, whose leaf is 62 ps ahead of the capture
+register's at FF, and the loop's path from ``c_context_q`` ran through
+both, 216 ps at SS. Every hold repair is therefore followed by a
+recovery pass. A hold cell on a path with less than 50 ps of functional
+setup at SS is stepped down the delay ladder (HB4xp67 to HB1xp67, RVT
+before LVT at each size, then BUFx2) until setup reaches 50 ps, as long
+as the hold through the cell keeps 15 ps at SS and FF. A cell whose hold
+then falls short in the shift mode steps back up. The repairs and the
+pass write the hold cells that each mode added, with count and area, to
+``<stage>_hold_cells.rpt``.
+
 10. Libraries and Vt
 ====================
 
@@ -347,7 +460,7 @@ track check on the routed GDS, the M5 to M7 track-use table, a scan shift
 through every chain, a four-state run with no unknown control output
 after reset, utilization and the outline, clock insertion delay, skew
 and clock-pin slew at every corner, the Vt mix and the IR record with
-both feed models.
+unbridged SRAM supply pins.
 
 12. RTL freeze
 ==============

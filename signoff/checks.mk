@@ -29,8 +29,10 @@ PYTHON_EXE         ?= python3
 FLOW_HOME          ?= /opt/orfs/flow
 
 # The IR record takes the workload's power from the sign-off's instance
-# power table, so it runs after the sign-off.
+# power table and checks its sum against the sign-off's power figure, so
+# it runs after the sign-off.
 IR_POWER_TABLE     ?= build/signoff/tanaro_cls/power/instances.tsv
+IR_POWER_REPORT    ?= build/signoff/tanaro_cls/report.json
 IR_SIGNED_OFF      ?= ends
 
 CHECK_OPENROAD     := openroad -no_init -no_splash -exit -threads $(THREADS)
@@ -196,8 +198,8 @@ clock-report-bad:
 # Static IR drop
 # ------------------------------------------------------------------
 
-IR_ENV = ODB=$(FINAL_ODB) POWER_TABLE=$(IR_POWER_TABLE) LIMITS=$(LIMITS) SIGNED_OFF=$(IR_SIGNED_OFF) \
-         OUT_DIR=$(CHECKS_DIR)/ir
+IR_ENV = ODB=$(FINAL_ODB) POWER_TABLE=$(IR_POWER_TABLE) POWER_REPORT=$(IR_POWER_REPORT) LIMITS=$(LIMITS) \
+         SIGNED_OFF=$(IR_SIGNED_OFF) OUT_DIR=$(CHECKS_DIR)/ir
 
 ir-record:
 	@mkdir -p $(REPORTS_DIR)
