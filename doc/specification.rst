@@ -173,15 +173,24 @@ keep it.
 ---------
 
 The data flow runs west to east. Each subset has a horizontal band of
-78.6 um, subset 0 at the north. The dispatch column (10.3 um) is at the
+78.6 um, subset 0 at the north. The dispatch column (7.75 um) is at the
 west edge next to the key pins, and the merge and return-buffer column
-(10.3 um) at the east edge next to the result pins. In each band the four
+(7.75 um) at the east edge next to the result pins. In each band the four
 node SRAMs come first, in two mirrored pairs (MY, R0) whose pin edges
 face an 8.6 um channel for their engines. Then come a gap for the bucket
-address logic, which holds the ring node in band 0, and the four rule
-SRAMs in two mirrored pairs facing 16.4 um channels for their
-comparators. The rule channel is wider because each rule SRAM has 521
-pins on its edge. The macro rows of bands 0 and 1 stand on the band's
+address logic and the four rule SRAMs in two mirrored pairs facing
+16.4 um channels for their comparators. The rule channel is wider
+because each rule SRAM has 521 pins on its edge. The two rule pairs
+stand 8.6 um apart, and that gap holds the ring node and the write port
+in band 0.
+
+The table-write data (256 bits) reaches all twelve rule SRAMs, and its
+low 64 bits the twelve node SRAMs too. In release 1.1 the ring node sat
+above the channel of rule pair 0, and the bus ran down that channel in
+all three bands beside the read data of two rule SRAMs, where it took
+43% of the vertical routing in the gcells that overflowed. From release
+1.2 the ring node sits in the gap between the rule pairs, so the bus runs
+north and south in that gap and over the macros. The macro rows of bands 0 and 1 stand on the band's
 north edge, and that of band 2 on the die's south edge, which shortens
 the grid's path to the south feed and keeps subset 2's logic in its own
 rows.
@@ -190,10 +199,11 @@ rows.
 --------
 
 Keys are on the west edge, results on the east, and the ring and its
-clock and reset on the north edge over the band 0 gap (x from 137 to
-145 um in pass-2).
-The core clock and reset enter at the middle of the south edge, next to
-the scan ports. Pins are on M4 and M5, never on M7.
+clock and reset on the north edge over the gap between the rule pairs
+(x from 189.2 to 197.2 um). The core clock and reset enter on the south
+edge at the gap between the node and rule SRAM groups (x from 97.8 to
+105.8 um), clear of the rule channels, and the scan ports share that
+edge. Pins are on M4 and M5, never on M7.
 
 7. Metal stack and reserved tracks
 ==================================
@@ -370,7 +380,8 @@ figure here is an estimate.
 9. Clock tree
 =============
 
-The core clock enters at the middle of the south edge. The tree is built
+The core clock enters on the south edge at the gap between the node
+and rule SRAM groups. The tree is built
 from the data flow. The SRAM clock pins are taken off the macro tree and
 hung on the register tree next to their engine or compare registers, so
 the three-cycle loops and the SRAM hold checks see local skew only. The

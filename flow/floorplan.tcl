@@ -88,39 +88,43 @@ source $platform_dir/make_tracks.tcl
 # Three bands of equal height, subset 0 at the north. Each band holds one
 # row of macros along an edge, west to east: two mirrored node SRAM
 # pairs with their engines in the channel between each pair, a gap for the
-# bucket address logic (the ring node in band 0), and two mirrored rule
-# SRAM pairs with their comparators in the channel between each pair. The
-# dispatch column is west of the row and the merge column east of it.
+# bucket address logic, and two mirrored rule SRAM pairs with their
+# comparators in the channel between each pair. The gap between the rule
+# pairs holds the ring node and the write port in band 0 and carries the
+# table write data north-south. The dispatch column is west of the row
+# and the merge column east of it.
 set node_width  16.72
 set rule_width  33.25
 set band_height [expr {$core_height / 3.0}]
 
 set spare_width [expr {$core_width - 4 * $node_width - 4 * $rule_width}]
-set dispatch_column [expr {0.12 * $spare_width}]
-set merge_column    [expr {0.12 * $spare_width}]
+set dispatch_column [expr {0.09 * $spare_width}]
+set merge_column    [expr {0.09 * $spare_width}]
 set node_channel    [expr {0.10 * $spare_width}]
 set rule_channel    [expr {0.19 * $spare_width}]
-set pair_gap        [expr {0.04 * $spare_width}]
+set node_pair_gap   [expr {0.04 * $spare_width}]
+set rule_pair_gap   [expr {0.10 * $spare_width}]
 set group_gap       [expr {0.10 * $spare_width}]
 
 # Left edge of each macro slot from the core's west edge
 set node_slots [list \
     $dispatch_column \
     [expr {$dispatch_column + $node_width + $node_channel}] \
-    [expr {$dispatch_column + 2 * $node_width + $node_channel + $pair_gap}] \
-    [expr {$dispatch_column + 3 * $node_width + 2 * $node_channel + $pair_gap}]]
-set rule_start [expr {$dispatch_column + 4 * $node_width + 2 * $node_channel + $pair_gap + $group_gap}]
+    [expr {$dispatch_column + 2 * $node_width + $node_channel + $node_pair_gap}] \
+    [expr {$dispatch_column + 3 * $node_width + 2 * $node_channel + $node_pair_gap}]]
+set rule_start [expr {$dispatch_column + 4 * $node_width + 2 * $node_channel + $node_pair_gap + $group_gap}]
 set rule_slots [list \
     $rule_start \
     [expr {$rule_start + $rule_width + $rule_channel}] \
-    [expr {$rule_start + 2 * $rule_width + $rule_channel + $pair_gap}] \
-    [expr {$rule_start + 3 * $rule_width + 2 * $rule_channel + $pair_gap}]]
+    [expr {$rule_start + 2 * $rule_width + $rule_channel + $rule_pair_gap}] \
+    [expr {$rule_start + 3 * $rule_width + 2 * $rule_channel + $rule_pair_gap}]]
 set gap_center [expr {$margin + $rule_start - $group_gap / 2.0}]
 
 puts [format "floorplan: band height %.2f um, node channel %.2f um, rule channel %.2f um" \
           $band_height $node_channel $rule_channel]
 puts [format "floorplan: dispatch column %.2f um, merge column %.2f um, gap centre x %.2f um" \
           $dispatch_column $merge_column $gap_center]
+puts [format "floorplan: rule pair gap %.2f um" $rule_pair_gap]
 
 # ------------------------------------------------------------------
 # Macros
@@ -212,11 +216,22 @@ foreach inst [$block getInsts] {
 # Pins
 # ------------------------------------------------------------------
 
-# Keys west, results east, ring north over the band 0 gap, clocks and
-# scan south. Pins use M4 and M5 only, never M7.
-set north_low  [expr {$gap_center - 40}]
-set north_high [expr {$gap_center + 40}]
-set south_mid  [expr {$die_width / 2}]
+# Keys west, results east, ring north, clocks and scan south. Pins use
+# M4 and M5 only, never M7.
+#
+# The ring pins stand over the gap between the rule SRAM pairs, so that
+# the ring node and the write port sit there too. The table write data,
+# which reaches all twelve rule SRAMs, then runs north-south over the
+# macros rather than down a rule channel, where it would meet the read
+# data of two SRAMs. The core clock enters at the group gap, clear of
+# the rule channels for the same reason.
+set pair_center [expr {$margin + [lindex $rule_slots 1] + $rule_width + $rule_pair_gap / 2.0}]
+set north_low   [expr {$pair_center - 4}]
+set north_high  [expr {$pair_center + 4}]
+set south_low   [expr {$gap_center - 4}]
+set south_high  [expr {$gap_center + 4}]
+puts [format "floorplan: ring pins x %.2f to %.2f um, core clock x %.2f to %.2f um" \
+          $north_low $north_high $south_low $south_high]
 
 set_io_pin_constraint -region left:* \
     -pin_names {key_valid key_ready key_data*}
@@ -224,7 +239,7 @@ set_io_pin_constraint -region right:* \
     -pin_names {res_valid res_ready res_data*}
 set_io_pin_constraint -region top:${north_low}-${north_high} \
     -pin_names {ring_clk ring_rst_n ring_in_valid ring_in_sof ring_in_data* ring_out_valid ring_out_sof ring_out_data*}
-set_io_pin_constraint -region bottom:[expr {$south_mid - 4}]-[expr {$south_mid + 4}] \
+set_io_pin_constraint -region bottom:${south_low}-${south_high} \
     -pin_names {core_clk core_rst_n}
 set_io_pin_constraint -region bottom:* \
     -pin_names {scan_en scan_in* scan_out*}

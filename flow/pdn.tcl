@@ -54,7 +54,8 @@ set m7_spacing [expr {$m7_periods * $m7_period - $m7_width}]
 
 # M5 carries most of the north-south current. With the M7 straps fed only
 # at their ends (0.4 ohm per square), 0.6 um M5 straps every 2.16 um per
-# net are what brings the static drop under 3%.
+# net are not enough to keep the static drop under 3%, so they are
+# widened after pdngen outside the rule SRAM column.
 set m5_width   0.6
 set m5_spacing 0.072
 set m5_pitch   2.16
@@ -100,6 +101,114 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 f
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+
+# ------------------------------------------------------------------
+# Wide M5 straps
+# ------------------------------------------------------------------
+
+proc widen_m5_straps {width keep_low keep_high} {
+    set block  [ord::get_db_block]
+    set m5     [[ord::get_db_tech] findLayer M5]
+    set gap    [um 0.072]
+    set target [um $width]
+    set low    [um $keep_low]
+    set high   [um $keep_high]
+
+    # The kit's M5 width table steps from 0.024 um by 0.096 um to 0.984 um.
+    if {($target - [um 0.024]) % [um 0.096] || $target > [um 0.984]} {
+        error "pdn: $width um is not in the M5 width table"
+    }
+
+    set straps {}
+    set edges [dict create]
+    foreach net {VDD VSS} {
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $m5 || [$box getDY] <= [$box getDX]} {
+                    continue
+                }
+                lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+                lappend straps [list $net $swire $box $x1 $y1 $x2 $y2]
+                dict lappend edges $net,left,$x1 [list $y1 $y2]
+                dict lappend edges $net,right,$x2 [list $y1 $y2]
+            }
+        }
+    }
+
+    # A strap grows away from the other net's strap 0.072 um beside it,
+    # so the pair keeps its gap. A strap with no partner is left alone.
+    set shapes {}
+    set changes {}
+    set unpaired 0
+    set kept 0
+    foreach strap $straps {
+        lassign $strap net swire box x1 y1 x2 y2
+        set other [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+        set side ""
+        foreach {key direction} [list $other,left,[expr {$x2 + $gap}] left $other,right,[expr {$x1 - $gap}] right] {
+            if {![dict exists $edges $key]} {
+                continue
+            }
+            foreach span [dict get $edges $key] {
+                if {[lindex $span 0] < $y2 && [lindex $span 1] > $y1} {
+                    set side $direction
+                }
+            }
+        }
+        set grow [expr {$target - ($x2 - $x1)}]
+        set new_x1 [expr {$side eq "left" ? $x1 - $grow : $x1}]
+        set new_x2 [expr {$side eq "right" ? $x2 + $grow : $x2}]
+        if {$side eq ""} {
+            incr unpaired
+        } elseif {$grow > 0 && ($new_x2 <= $low || $new_x1 >= $high)} {
+            lappend changes [list $swire $box $new_x1 $y1 $new_x2 $y2]
+            set x1 $new_x1
+            set x2 $new_x2
+        } elseif {$grow > 0} {
+            incr kept
+        }
+        lappend shapes [list $x1 $y1 $x2 $y2]
+    }
+
+    # Every strap must keep the wide-metal spacing to its neighbours and
+    # stay on the die.
+    set die [$block getDieArea]
+    set shapes [lsort -integer -index 0 $shapes]
+    set count [llength $shapes]
+    for {set i 0} {$i < $count} {incr i} {
+        lassign [lindex $shapes $i] ax1 ay1 ax2 ay2
+        if {$ax1 < [$die xMin] || $ax2 > [$die xMax]} {
+            error "pdn: widened M5 strap at x [expr {$ax1 / double($::dbu)}] leaves the die"
+        }
+        for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+            lassign [lindex $shapes $j] bx1 by1 bx2 by2
+            if {$bx1 - $ax2 >= [$m5 getSpacing $target]} {
+                break
+            }
+            if {$ay1 < $by2 && $by1 < $ay2} {
+                error "pdn: M5 straps at x [expr {$ax1 / double($::dbu)}] and [expr {$bx1 / double($::dbu)}] are too close"
+            }
+        }
+    }
+
+    foreach change $changes {
+        lassign $change swire box x1 y1 x2 y2
+        odb::dbSBox_create $swire $m5 $x1 $y1 $x2 $y2 STRIPE
+        odb::dbSBox_destroy $box
+    }
+    puts [format "pdn: %d M5 straps widened to %.3f um, %d kept inside x %.1f to %.1f um, %d without a partner" \
+              [llength $changes] $width $kept $keep_low $keep_high $unpaired]
+}
+
+# Rule SRAMs 0 and 1 of every band, their compare channel and the gap
+# east of them, which carries the table write data, fill x 105 to 198
+# um. Global routing is tightest there, so the straps stay 0.6 um and M5
+# keeps its tracks. The vias stay as pdngen placed them, inside the
+# wider straps.
+set m5_wide_width     0.696
+set m5_keep_out_low   105.0
+set m5_keep_out_high  198.0
+widen_m5_straps $m5_wide_width $m5_keep_out_low $m5_keep_out_high
 
 # ------------------------------------------------------------------
 # Reserved M7 tracks

@@ -10,6 +10,24 @@ set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M6
 
 # ------------------------------------------------------------------
+# Reset synchronizers
+# ------------------------------------------------------------------
+
+# Global placement can pull the two stages of a synchronizer far apart,
+# the first towards its reset pin and the second towards its loads. The
+# first stage is put beside the second, so the net between them stays
+# short and unbuffered, and the wire from the reset pin is left to
+# repair below. Legalization settles both cells.
+set first_stages {}
+foreach synchronizer {u_core_reset_sync u_ring_reset_sync} {
+    set first  [$block findInst $synchronizer.u_stage1]
+    set second [$block findInst $synchronizer.u_stage2]
+    lassign [$second getLocation] x y
+    $first setLocation [expr {$x - [[$first getMaster] getWidth]}] $y
+    lappend first_stages $first
+}
+
+# ------------------------------------------------------------------
 # Design repair
 # ------------------------------------------------------------------
 
@@ -21,8 +39,11 @@ set_routing_layers -signal M2-M7 -clock M4-M6
 # flop and clock gate, and repair_design likewise needs its case lifted
 # to build the tree for it. The clock ports are left to the tree.
 # The reset inputs end on the first stage of a synchronizer, whose cells
-# are marked do-not-touch, and buffer_ports will not reconnect the pin of
-# such a cell. The mark is lifted for that step alone; the cells stay.
+# are marked do-not-touch, and neither buffer_ports nor repair_design
+# will put a buffer before the pin of such a cell. The mark is lifted
+# for buffer_ports, and on the first stages also for repair_design,
+# which has the long wire from the reset pin to buffer. The first stage
+# drives one short net and is not resized; the cells stay.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_in*]
@@ -35,9 +56,14 @@ foreach inst [$block getInsts] {
 }
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 foreach inst $kept_cells {
-    $inst setDoNotTouch 1
+    if {$inst ni $first_stages} {
+        $inst setDoNotTouch 1
+    }
 }
 repair_design
+foreach inst $first_stages {
+    $inst setDoNotTouch 1
+}
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_in*]
 
