@@ -244,7 +244,7 @@ Layer  Width     Pitch per net              Note
 =====  ========  =========================  ================================
 M7     0.288 um  1.536 um (every period)    feed layer, fed at its ends
 M6     0.288 um  5.400 um                   crosses the macros
-M5     0.600 um  2.160 um                   carries most north-south current
+M5     0.696 um  2.160 um                   0.600 um over x 105 to 198 um
 M2     rails     row pitch                  two via columns to M5 per strap
 =====  ========  =========================  ================================
 
@@ -353,29 +353,41 @@ VDD and 2.23% on VSS.
 
 The grid of release 1.1 misses the 3% limit at TT by 0.01 and 0.04
 points with unbridged SRAM pins. M7 has no room for more or wider
-straps, and M5 carries most of the north-south current, so the M5 straps
-are to be widened on the same 2.16 um pitch. The table gives the same
-record with the M5 sheet resistance scaled to the wider straps on
-rel-3's database (runs ir-7 and ir-8). The SS figures of the wider straps
-are their TT figures scaled by (0.70 / 0.63) squared, the ratio that
-run ir-6 solved at 0.600 um.
+straps, and M5 carries most of the north-south current, so from release
+1.2 the M5 straps are widened on the same 2.16 um pitch. Each strap
+grows away from its partner, so the 0.072 um between the VDD and VSS
+straps of a pair stays, and the vias stay where the grid generator put
+them. Over rule SRAMs 0 and 1 of every band, their compare channel and
+the gap east of them (x 105 to 198 um) the straps stay 0.600 um, because
+global routing is tightest there and M5 is the only free vertical layer
+over the macros. The table gives the record on copies of rel-3's
+hand-off database with the straps widened in place (runs ir-9 to ir-12).
 
-==============  ======  ======  ===============  ===============  ===========
-M5 strap width  TT VDD  TT VSS  SS VDD (scaled)  SS VSS (scaled)  M5 width
-                                                                  taken
-==============  ======  ======  ===============  ===============  ===========
-0.600 um        3.01%   3.04%   3.71%            3.76%            59%
-0.696 um        2.81%   2.85%   3.47%            3.52%            68%
-0.792 um        2.65%   2.69%   3.27%            3.32%            77%
-==============  ======  ======  ===============  ===============  ===========
+=====================================  ======  ======  ======  ======  ========
+M5 straps                              TT VDD  TT VSS  SS VDD  SS VSS  Bridged
+                                                                       TT, VSS
+=====================================  ======  ======  ======  ======  ========
+0.600 um (release 1.1)                 3.01%   3.04%   3.71%   3.76%   2.35%
+0.696 um everywhere                    2.76%   2.85%   3.40%   3.52%   2.23%
+0.696 um outside x 105 to 198 um       2.78%   2.87%   3.43%   3.54%   2.24%
+0.792 um outside x 105 to 195 um       2.63%   2.72%   3.25%   3.36%   2.15%
+=====================================  ======  ======  ======  ======  ========
 
-The widths are the next two of the kit's M5 width table, with the
-0.072 um spacing between the VDD and VSS straps kept. The M5 width
-taken is that of the two straps and their gap over the 2.16 um pitch.
-Signals use 4.2% of the M5 tracks in rel-3. More V4 and V5 cuts under wider straps are not
-counted, so the figures are slightly high. The SRAM abstract has no
-supply grid of its own, and the SRAM power is an estimate, so every
-figure here is an estimate.
+The third row is the grid of release 1.2. Its drop at SS is over 3% on
+both rails. The limit is judged at TT, the corner of the sign-off's power
+figure, and at SS the same power in watts is drawn at 0.63 V. Bringing SS
+under 3% needs the TT drop below 2.43%, which no width in the table
+reaches. It would take a feed into the block's interior, such as supply
+bumps, with which the drop at TT is 0.86% on VDD and 2.21% on VSS, or
+more strap metal than M5 can hold on its pitch with the signal tracks
+that the rule SRAMs need. Global routing of rel-3's clock
+tree with the straps widened outside x 105 to 195 um gave 2,505 overflow
+against 2,099 without (2,320 with 0.792 um). The grid's 0.600 um and
+wider straps are over the kit's 480 nm maximum M5 width (M5.W.2), which
+the sign-off's DRC lists among the rules it does not judge.
+
+The SRAM abstract has no supply grid of its own, and the SRAM power is
+an estimate, so every figure here is an estimate.
 
 9. Clock tree
 =============

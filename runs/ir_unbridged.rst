@@ -151,13 +151,43 @@ it stopped as well:
 
     ir_record: ERROR: no V4 array lands on the VDD pins of SRAM u_subset1.g_engine[2].u_engine.u_node_ram.u_macro
 
-5. Not checked
+5. Widened straps measured
+==========================
+
+Runs ir-9 to ir-12 measure the grid change with the record itself. A
+procedure of the grid script (``widen_m5_straps`` in ``flow/pdn.tcl``)
+widened the M5 straps in place on copies of rel-3's hand-off database,
+each strap growing away from its partner so that the 0.072 um gap of a
+pair stays, and the record ran on each copy with rel-3's sign-off power
+(commit 16aa732, ends feed). The unchanged database repeated ir-6
+exactly.
+
+======  =====================================  ======  ======  ======  ======  ===========
+Run     M5 straps                              TT VDD  TT VSS  SS VDD  SS VSS  Bridged TT
+======  =====================================  ======  ======  ======  ======  ===========
+ir-9    0.696 um everywhere                    2.76%   2.85%   3.40%   3.52%   2.14 / 2.23%
+ir-10   0.696 um outside x 105 to 195 um       2.78%   2.87%   3.43%   3.54%   2.15 / 2.24%
+ir-11   0.792 um outside x 105 to 195 um       2.63%   2.72%   3.25%   3.36%   2.06 / 2.15%
+ir-12   0.696 um outside x 105 to 198 um       2.78%   2.87%   3.43%   3.54%   2.15 / 2.24%
+======  =====================================  ======  ======  ======  ======  ===========
+
+The scaled estimate of ir-7 was 0.05 points high on VDD and exact on
+VSS. The grid of release 1.2 is ir-12's. Global routing of rel-3's
+clock-tree database with route.tcl's settings gave 2,099 overflow
+(M5 1,253) without the change, 2,505 (M5 1,735) with ir-10's straps and
+3,066 (M5 2,320) with ir-11's, which is why the wider straps stop short
+of the rule SRAM column and why 0.792 um was not taken. The kit's DRC
+deck passes the widened straps on spacing, the 24 nm grid and the odd
+multiple width rule. The 0.600 um straps of release 1.1 are already over
+the 480 nm maximum M5 width (M5.W.2), which the sign-off lists among the
+rules that it does not judge, and the wider ones are too.
+
+6. Not checked
 ==============
 
-- The grid change of section 3 was not built. Its figures rest on a
-  scaled sheet resistance on rel-3's database, not on a new grid.
-- The record now fails on rel-3's hand-off, so ``make signoff`` fails
-  until the grid changes or the miss stands in the pending list.
+- The grid change was first measured on rel-3's routed database, whose
+  M5 signal wires the widened straps now overlap. That does not change
+  the solve. The release run builds and routes the new grid.
 - The floorplan IR estimate (``make ir``) and the sign-off still solve
   with bridged SRAM pins.
 - Only ``ir-record`` and ``ir-record-bad`` ran. The other own checks and
