@@ -497,7 +497,7 @@ foreach inst $tree_cells {
 set legalize_reach {500 200}
 detailed_placement -max_displacement $legalize_reach
 estimate_parasitics -placement
-repair_design
+repair_design_at_synchronizers
 
 # The scan port nets carry a case in the functional mode, so the repair
 # above never sees their slew. The clock-leaf scan order moves chain
@@ -515,7 +515,7 @@ report_check_types -max_slew -max_capacitance -violators > $report_dir/cts_elect
 foreach inst $tree_cells {
     $inst setDoNotTouch 0
 }
-repair_design -slew_margin 20 -cap_margin 20
+repair_design_at_synchronizers -slew_margin 20 -cap_margin 20
 foreach inst $tree_cells {
     $inst setDoNotTouch 1
 }

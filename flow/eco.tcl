@@ -282,7 +282,7 @@ close $handle
 # Design rules
 # ------------------------------------------------------------------
 
-repair_design -slew_margin 10
+repair_design_at_synchronizers -slew_margin 10
 repair_timing -setup -setup_margin 30 -repair_tns 100 -max_passes 10
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -setup -setup_margin 25 -repair_tns 100 -max_passes 10

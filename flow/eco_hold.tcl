@@ -57,9 +57,49 @@ set handle [open $eco_report a]
 # 5.4 ps.
 set hold_margin  15
 set setup_margin 25
+report_slack $handle before func
+
+# A net that the first round added can come back from its route on a
+# wide detour. In trial-3 the new wire buffer of tw_data[39] drove rule
+# SRAMs 2 and 3 of subset 0 over a route that wandered across the die
+# on M2 and M3 for a span of 97 um (89 fF, 867 ps of wire at SS), and
+# setup fell from +51.1 ps in the round's view to -385.7 ps. Every net on
+# a path short of the setup margin whose wire takes more than 100 ps at
+# SS is rerouted: its wire is taken out and its driver reconnected, so
+# that the incremental global route takes it up again.
+set detour_delay 100
+set detoured {}
+foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 500 -endpoint_path_count 1] {
+    set previous ""
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous ne "" && [get_property $pin direction] eq "input"} {
+            lassign $previous driver driver_arrival
+            if {[get_property $driver direction] eq "output" && $arrival - $driver_arrival > $detour_delay} {
+                dict set detoured [get_full_name [get_nets -of_objects $pin]] [expr {$arrival - $driver_arrival}]
+            }
+        }
+        set previous [list $pin $arrival]
+    }
+}
+dict for {name delay} $detoured {
+    set net [$block findNet $name]
+    puts $handle [format "detour   %-48s wire %7.1f ps at SS, rerouted" $name $delay]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+}
+puts $handle "nets rerouted for slow wires: [dict size $detoured]"
+
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R *_ASAP7_75t_R}]
 hide_synchronizer_hold
-report_slack $handle before func
 set hold_report $report_dir/${eco_stage}_hold_cells.rpt
 file delete -force $hold_report
 report_hold_repair $hold_report $eco_stage func [counted_hold_repair func -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 5]

@@ -60,7 +60,7 @@ puts "route: [dict size $slow_tree] clock nets over 70 ps on global-route wires:
 # nearest free row for a rule SRAM. The legalizer is given reach enough
 # to leave the macro.
 set legalize_reach {500 200}
-repair_design -slew_margin 15
+repair_design_at_synchronizers -slew_margin 15
 global_route -start_incremental
 detailed_placement -max_displacement $legalize_reach
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/grt_congestion_repair_design.rpt

@@ -122,3 +122,23 @@ proc show_synchronizer_hold {report} {
     unset_path_exceptions -hold -to [get_pins $::synchronizer_d_pins]
     report_checks -path_delay min -to [get_pins $::synchronizer_d_pins] -group_path_count 2 -format end >> $report
 }
+
+# The first stage of a reset synchronizer takes its D input from the
+# reset pin's wire, which repair_design must be free to buffer. With the
+# reset pins on the south edge that wire runs far enough to need it, and
+# repair stops with RSZ-3006 at a do-not-touch load. The mark of the
+# first stages is lifted for the repair alone.
+proc repair_design_at_synchronizers {args} {
+    set freed {}
+    foreach synchronizer {u_core_reset_sync u_ring_reset_sync} {
+        set inst [[ord::get_db_block] findInst $synchronizer.u_stage1]
+        if {$inst ne "NULL" && [$inst isDoNotTouch]} {
+            $inst setDoNotTouch 0
+            lappend freed $inst
+        }
+    }
+    repair_design {*}$args
+    foreach inst $freed {
+        $inst setDoNotTouch 1
+    }
+}
