@@ -572,8 +572,15 @@ def ir_record_rows(checks_dir, logs):
     for net in ("VDD", "VSS"):
         found = find_line(path, rf"^{net}\s+M7 strap ends, north and south\s+(\d+)\s+[\d.]+\s+([\d.]+)\s+([\d.]+)%$",
                           f"{net} drop with the strap-end feed")
+        unbridged = {}
+        for corner, volts in (("TT", "0.70"), ("SS", "0.63")):
+            line = find_line(path, rf"^{net}\s+sign-off\s+[\d.]+\s+{corner} {volts} V\s+ends\s+\d+\s+[\d.]+\s+([\d.]+)\s+([\d.]+)%\s",
+                             f"{net} unbridged drop at {corner} with the strap-end feed")
+            unbridged[corner] = line
         rows.append([net, found.group(1), f"{logs[net]['worst_drop'] * 1e3:.1f}", f"{logs[net]['percent']:.2f}",
-                     f"{float(found.group(2)):.2f}", f"{float(found.group(3)):.2f}"])
+                     f"{float(found.group(2)):.2f}", f"{float(found.group(3)):.2f}",
+                     f"{float(unbridged['TT'].group(1)):.2f}", f"{float(unbridged['TT'].group(2)):.2f}",
+                     f"{float(unbridged['SS'].group(2)):.2f}"])
     return rows
 
 
@@ -867,8 +874,10 @@ def main():
 
     own = f"the own checks of {source}"
     write_tables(out / "ir_record.rst", "own IR record beside the sign-off", f"{own} and its sign-off", [
-        ("Worst static drop with the strap-end feed, sign-off and own IR record",
-         ["Net", "Feed points", "Sign-off (mV)", "Sign-off (%)", "IR record (mV)", "IR record (%)"],
+        ("Worst static drop with the strap-end feed: the sign-off and the own IR record with the SRAM pins "
+         "bridged as the sign-off solves them, and the own IR record unbridged, which is judged at TT",
+         ["Net", "Feed points", "Sign-off (mV)", "Sign-off (%)", "Bridged (mV)", "Bridged (%)",
+          "Unbridged TT (mV)", "Unbridged TT (%)", "Unbridged SS (%)"],
          ir_record_rows(arguments.checks, logs))])
     write_tables(out / "layout_checks.rst", "abstract and layer checks", own, [
         ("Abstract check and layer check", ["Check", "Figure", "Found"], layout_check_rows(arguments.checks, len(pins)))])
