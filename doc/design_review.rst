@@ -180,8 +180,8 @@ The plan for release 1.2 takes up what release 1.1 (run rel-3) left
 open: hold cells that cost setup, the congestion at the rule SRAMs, and
 the IR figure without SRAM pin bridging. Its review against the run
 records and flow scripts of release 1.1 gave five findings, all serious.
-Where the answer is the release run itself, the last column names it as
-the release 1.2 run.
+The last column names the runs that answer each finding, whose figures
+are in the Release run of 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -202,11 +202,11 @@ the release 1.2 run.
        section 6).
      - serious
      - Every stage follows its hold repair with a pass that steps hold
-       cells down to smaller delay cells, or takes them out, while the
-       hold through each cell keeps its margin in both modes at both
-       corners.
-     - release 1.2 run: setup of each node-fetch loop after each ECO
-       round, and the hold cells by mode before and after the pass
+       cells down to smaller delay cells while the hold through each
+       cell keeps 15 ps in both modes at both corners.
+     - trial-3 (the loop +51.3 ps after the first ECO round) and rel-5
+       (no hold cell on the worst loop, which has +40.0 ps against +50,
+       pending; hold cells by mode, section 1)
    * - P2
      - Global routing leaves 2,005 overflow, all of it at x 120 to
        170 um over rule SRAMs 0 and 1 and their compare channel in each
@@ -219,8 +219,9 @@ the release 1.2 run.
        nets) is taken at its cause, and judged against the channel of
        pair 1. A change to the M5 straps is judged against the
        unbridged IR figure of P3.
-     - release 1.2 run: global-route overflow by layer and position,
-       before and after
+     - cong-1 to cong-5, grt-12 and rel-5 (the bus left the channel,
+       gcells over capacity 531 to 164; overflow 2,171 against 200,
+       pending; section 4)
    * - P3
      - The IR figures bridge each SRAM's supply pins into one node, in
        the sign-off and in the own IR record alike, so current crosses
@@ -233,8 +234,9 @@ the release 1.2 run.
        pins and joins them only through the block's grid, and judges
        that drop against 3% at TT. The bridged figure stays beside it
        for comparison with the sign-off.
-     - release 1.2 run: own IR record, VDD and VSS, with and without
-       bridging; the record's bad input (every load doubled) fails
+     - ir-6 (3.01% and 3.04% on rel-3, a miss), ir-9 to ir-12 and
+       rel-5 (2.80% and 2.87% on the widened grid; section 3); the
+       record's bad input fails (section 8)
    * - P4
      - The IR load counts the SRAMs twice: the sign-off adds the
        specification's 1.5 and 3 mW per macro (54.0 mW) to what their
@@ -249,16 +251,17 @@ the release 1.2 run.
        Notes, section 6.3). The own IR record gives the drop with the
        specification's SRAM figures alone beside it, and SS, 0.63 V
        beside TT.
-     - release 1.2 run: own IR record at both loads and both corners;
-       power-by-group table from the release run's sign-off
+     - rel-5's own IR record at both loads and both corners (section 3)
+       and its power by group (README)
    * - P5
      - ``core_clk`` enters on the south edge at x 141.2 to 149.2 um, at
        the foot of the pair-0 channel of the south band and inside the
        congested column of P2, so the root of the tree starts in the
        gcells that overflow.
      - serious
-     - The pin moves along the south edge out of the congested column.
-       If it stays, clock wire on over-capacity gcells is measured with
-       the root net left out.
-     - release 1.2 run: clock wire on over-capacity gcells at global
-       route, before and after
+     - The pin moves along the south edge to the gap between the node
+       and rule SRAM groups (x 97.8 to 105.8 um), and clock wire on
+       over-capacity gcells is measured with the root nets left out.
+     - grt-12, the first global route of rel-5's tree (clock wire on
+       over-capacity gcells 73.0 to 24.5 um, root nets left out;
+       section 4)

@@ -43,6 +43,92 @@ set eco_tree_prefix eco2_clkbuf_slew
 source [file join [file dirname [info script]] eco_tree.tcl]
 set handle [open $eco_report a]
 
+# ------------------------------------------------------------------
+# Early port registers
+# ------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival, and the sign-off holds
+# every port register to 5% of the period around it. The first round
+# moves late registers up their tree. In rel-5, whose core clock enters
+# at the group gap, 35 port registers came 58 ps early instead
+# (u_return_buffer.entry_valid_q[3] at 322.7 ps against a mean of
+# 380.8 ps at SS). Registers more than the window ahead of the mean get
+# a buffer of their own at their centroid, fed from their leaf, a stage
+# at a time, up to three stages. The mean is the one that the SDC's
+# port budgets take (clock_arrival::measure, over every clock pin that
+# the clock reaches, SRAMs included). The mean of the register pins
+# alone lies 30 ps later, and with it eco-26 moved 137 pins and made 40
+# of them late.
+set early_window 35
+set slow_corner [lindex $analysis_corners 0]
+set dbu [$block getDbUnitsPerMicron]
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set port_registers {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] in $clock_ports} {
+        continue
+    }
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+        dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+}
+foreach port [all_outputs] {
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell ne ""} {
+            dict set port_registers [get_full_name $cell] 1
+        }
+    }
+}
+set early_buffers 0
+set early_registers 0
+for {set stage 0} {$stage < 3} {incr stage} {
+    set means {}
+    foreach clock [all_clocks] {
+        lassign [::clock_arrival::measure $clock] name pins corner_means
+        dict set means $name [dict get $corner_means $slow_corner]
+    }
+    set early_groups {}
+    foreach name [dict keys $port_registers] {
+        set clock_pin [get_pins -quiet $name/CLK]
+        if {$clock_pin eq "" || [string match *reset_sync* $name]} {
+            continue
+        }
+        set clock [get_name [lindex [get_property $clock_pin clocks] 0]]
+        if {[dict get $means $clock] - [dict get [clock_arrivals $clock_pin] $slow_corner] > $early_window} {
+            dict lappend early_groups [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+        }
+    }
+    if {![dict size $early_groups]} {
+        break
+    }
+    dict for {net pins} $early_groups {
+        set sum_x 0
+        set sum_y 0
+        foreach pin $pins {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $pins]
+        set buffer_name "eco2_clkbuf_early_$early_buffers"
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
+            -load_pins [lmap pin $pins {get_full_name $pin}] \
+            -location [list [expr {$sum_x / double($count) / $dbu}] [expr {$sum_y / double($count) / $dbu}]] \
+            -buffer_name $buffer_name \
+            -net_name ${buffer_name}_net
+        [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+        incr early_buffers
+        incr early_registers $count
+    }
+}
+puts $handle "early port registers: $early_registers clock pins moved behind $early_buffers buffers"
+
 # The first round repaired hold to 8 ps on the finished route's
 # parasitics (8.3 ps worst in its view) and read -7.4 ps at FF on
 # u_merge.transfer_q[46] once routed and extracted. This round therefore
@@ -97,6 +183,43 @@ dict for {name delay} $detoured {
     }
 }
 puts $handle "nets rerouted for slow wires: [dict size $detoured]"
+
+# The first round's changes can slow a net that it did not touch. In
+# rel-5 the extracted first round left place7630/A, the far end of an
+# 81 um BUFx2 wire of tw_data[48] across rule SRAM 1 of subset 2, at
+# 333.8 ps at SS against Liberty's 320 ps. Design rules are therefore
+# repaired here too, ahead of hold.
+repair_design_at_synchronizers -slew_margin 5
+
+# repair_design judges a wire that it did not change on its own
+# estimate, and on eco-26 it left place7630/A as it was. A driver whose
+# load is still within 5% of the slew limit on the extracted wires
+# steps up the buffer ladder until the load clears it.
+set buffer_ladder {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12}
+set slew_target 304
+set upsized 0
+foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    if {[get_property $pin slew_max] <= $slew_target} {
+        continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {$driver eq ""} {
+        continue
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(\w+)$} [get_property $cell ref_name] -> size flavor]} {
+        continue
+    }
+    set step [lsearch -exact $buffer_ladder $size]
+    while {$step >= 0 && $step < [llength $buffer_ladder] - 1 && [get_property $pin slew_max] > $slew_target} {
+        incr step
+        replace_cell $cell [lindex $buffer_ladder $step]_ASAP7_75t_$flavor
+        incr upsized
+    }
+    puts $handle [format "slew     %-40s %6.1f ps after %s" [get_full_name $pin] [get_property $pin slew_max] [get_property $cell ref_name]]
+}
+puts $handle "buffer steps up for slew: $upsized"
+report_slack $handle rules func
 
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R *_ASAP7_75t_R}]
 hide_synchronizer_hold

@@ -10,72 +10,110 @@ Every run of the flow that decided something is listed below, with the
 commit of the scripts and RTL that it ran. Slacks are at SS in the
 functional mode, from OpenROAD at the stage named, with the SDC's
 derates and uncertainty. A dash marks a figure that the run did not
-produce. Each run has a short record of its own in this folder.
+produce. Each run has a short record of its own in this folder, named in
+the last column by the short form of its title: Trial synthesis and
+first placement, Power grid for the strap feed, Early sign-off check,
+Sign-off checks on the placed database, First clock tree and routing
+attempt, Sign-off checks on the first routed trial, the first, second
+and third full passes, the release runs of 1.0, 1.1 and 1.2, Static
+drop with unbridged SRAMs, and Extraction correlation with the
+sign-off.
 
-=======  ========  ============  ========  ====  =====  ========  ======  =====  =======================
-Run      Commit    Stage         WNS (ps)  TNS   Hold   Overflow  Cells   DRC    Record
-=======  ========  ============  ========  ====  =====  ========  ======  =====  =======================
-synth-1  64cbb6a   synthesis     -         -     -      -         33,882  -      ``trial_synthesis.rst``
-place-1  68403e6   placement     +138.7    0     -7.6   -         35,707  -      ``trial_synthesis.rst``
-ir-1     68403e6   IR estimate   -         -     -      -         -       -      ``ir_grid.rst``
-ir-2     51ae443   IR estimate   -         -     -      -         -       -      ``ir_grid.rst``
-grt-2    51ae443   global route  -         -     -      0         35,823  -      ``ir_grid.rst``
-early-1  68403e6   early check   -         -     -      -         -       -      ``early_check.rst``
-early-2  7d5f36b   early check   -         -     -      -         -       -      ``early_check.rst``
-trial-1  28492ad   netlist       -         -     -      -         35,823  -      ``trial_checks.rst``
-cts-1    68403e6   clock tree    +26.9     0     +9.8   -         -       -      ``backend_first.rst``
-grt-1    68403e6   global route  +15.3     0     +8.0   459       -       -      ``backend_first.rst``
-drt-1    68403e6   detail route  +29.9     0     -10.9  -         44,006  0      ``backend_first.rst``
-trial-2  70a3940   sign-off      +42.7     0     -77.5  -         44,006  0      ``trial_routed.rst``
-place-2  812c321   placement     +138.7    0     -      -         35,882  -      ``first_pass.rst``
-cts-2    812c321   clock tree    +47.9     0     +7.4   -         -       -      ``first_pass.rst``
-grt-3    812c321   global route  +24.3     0     +7.1   1,874     -       -      ``first_pass.rst``
-drt-2    812c321   detail route  +37.8     0     +1.0   -         45,890  0      ``first_pass.rst``
-eco-1    2ca7e7f   ECO           -         -     -      -         -       10116  ``first_pass.rst``
-eco-2    51a1d55   ECO           -         -     -      -         -       -      ``first_pass.rst``
-eco-3    e5a03fd   ECO           -         -     -      -         -       -      ``first_pass.rst``
-eco-4    473da5c   ECO           -         -     -      -         -       -      ``first_pass.rst``
-eco-5    8e164dd   ECO           -         -     -      -         -       -      ``first_pass.rst``
-pass-1   078e41c   sign-off      +45.9     0     -23.8  -         45,890  0      ``first_pass.rst``
-eco-6    fe7d8a2+  ECO           -         -     -      -         -       -      ``second_pass.rst``
-eco-7    5763b35   ECO           -         -     -      -         -       -      ``second_pass.rst``
-eco-8    5763b35   ECO           -         -     -      -         -       -      ``second_pass.rst``
-eco-9    3f12b6c   ECO           -         -     -      -         -       -      ``second_pass.rst``
-eco-10   18a41f7   ECO           +38.1     0     -7.4   -         45,988  0      ``second_pass.rst``
-pass-2   a2820f7   sign-off      +46.0     0     -20.0  -         45,988  0      ``second_pass.rst``
-ir-3     16086f4+  IR record     -         -     -      -         -       -      ``ir_grid.rst``
-ir-4     16086f4+  IR record     -         -     -      -         -       -      ``ir_grid.rst``
-scan-1   16086f4   clock tree    +47.9     0     +7.4   -         -       -      ``third_pass.rst``
-scan-3   16086f4+  clock tree    +52.9     0     +7.4   -         -       -      ``third_pass.rst``
-cts-3    506b117+  clock tree    +25.0     0     +6.7   -         -       -      ``third_pass.rst``
-cts-4    c1f2685+  clock tree    +25.0     0     +7.4   -         -       -      ``third_pass.rst``
-grt-4    c1f2685+  global route  -         -     -      1,998     -       -      ``third_pass.rst``
-eco-11   c1f2685+  ECO           +37.1     0     -4.1   -         -       0      ``third_pass.rst``
-eco-12   c1f2685+  ECO           +38.0     0     +5.4   -         -       0      ``third_pass.rst``
-grt-5    0309b8a   global route  -         -     -      -         -       -      ``third_pass.rst``
-grt-6    0309b8a+  global route  -         -     -      -         -       -      ``third_pass.rst``
-cts-6    bb6edeb   clock tree    +1.3      0     +7.4   -         -       -      ``third_pass.rst``
-cts-7    ca39782   clock tree    +1.3      0     +7.4   -         -       -      ``third_pass.rst``
-grt-8    ca39782   global route  +8.5      0     +1.8   1,873     -       -      ``third_pass.rst``
-drt-3    ca39782   detail route  +8.4      0     -1.3   -         40,244  0      ``third_pass.rst``
-eco-13   104193d   ECO           +8.4      0     -1.9   -         40,302  0      ``third_pass.rst``
-eco-14   104193d   ECO           +8.3      0     +6.8   -         40,723  0      ``third_pass.rst``
-pass-3   3d50115   sign-off      +14.7     0     +6.8   -         40,723  0      ``third_pass.rst``
-eco-15   7e55c2f   ECO           +8.2      0     +6.8   -         40,831  0      ``third_pass.rst``
-pass-3b  c19db8b   sign-off      -         -     -      -         40,831  -      ``third_pass.rst``
-cts-8    b036d75   clock tree    -0.4      -0.4  +7.4   -         -       -      ``release_1_0.rst``
-grt-9    b036d75   global route  +10.4     0     +7.1   2,005     -       -      ``release_1_0.rst``
-drt-4    b036d75   detail route  +1.4      0     +3.0   -         40,319  0      ``release_1_0.rst``
-eco-16   b036d75   ECO           +2.3      0     -42.7  -         40,391  0      ``release_1_0.rst``
-eco-17   b036d75   ECO           +2.3      0     +6.8   -         40,797  0      ``release_1_0.rst``
-rel-1    b036d75   sign-off      +10.3     0     +6.8   -         40,797  0      ``release_1_0.rst``
-rel-2    121157a   sign-off      +10.3     0     +6.8   -         40,797  0      ``release_1_0.rst``
-eco-18   121157a+  ECO           +2.5      0     -7.5   -         40,391  0      ``release_1_0.rst``
-eco-19   121157a+  ECO           +2.5      0     +6.8   -         40,707  0      ``release_1_0.rst``
-eco-20   ba08027   ECO           +2.5      0     -7.5   -         40,391  0      ``release_1_1.rst``
-eco-21   ba08027   ECO           +2.5      0     +6.8   -         40,707  0      ``release_1_1.rst``
-rel-3    ba08027   sign-off      +10.5     0     +6.8   -         40,707  0      ``release_1_1.rst``
-=======  ========  ============  ========  ====  =====  ========  ======  =====  =======================
+=======  ========  ============  ========  ======  =====  ========  ======  =====  =======================
+Run      Commit    Stage         WNS (ps)  TNS     Hold   Overflow  Cells   DRC    Record
+=======  ========  ============  ========  ======  =====  ========  ======  =====  =======================
+synth-1  64cbb6a   synthesis     -         -       -      -         33,882  -      Trial synthesis
+place-1  68403e6   placement     +138.7    0       -7.6   -         35,707  -      Trial synthesis
+ir-1     68403e6   IR estimate   -         -       -      -         -       -      Power grid
+ir-2     51ae443   IR estimate   -         -       -      -         -       -      Power grid
+grt-2    51ae443   global route  -         -       -      0         35,823  -      Power grid
+early-1  68403e6   early check   -         -       -      -         -       -      Early check
+early-2  7d5f36b   early check   -         -       -      -         -       -      Early check
+trial-1  28492ad   netlist       -         -       -      -         35,823  -      Placed checks
+cts-1    68403e6   clock tree    +26.9     0       +9.8   -         -       -      First routing
+grt-1    68403e6   global route  +15.3     0       +8.0   459       -       -      First routing
+drt-1    68403e6   detail route  +29.9     0       -10.9  -         44,006  0      First routing
+trial-2  70a3940   sign-off      +42.7     0       -77.5  -         44,006  0      Routed trial
+place-2  812c321   placement     +138.7    0       -      -         35,882  -      First pass
+cts-2    812c321   clock tree    +47.9     0       +7.4   -         -       -      First pass
+grt-3    812c321   global route  +24.3     0       +7.1   1,874     -       -      First pass
+drt-2    812c321   detail route  +37.8     0       +1.0   -         45,890  0      First pass
+eco-1    2ca7e7f   ECO           -         -       -      -         -       10116  First pass
+eco-2    51a1d55   ECO           -         -       -      -         -       -      First pass
+eco-3    e5a03fd   ECO           -         -       -      -         -       -      First pass
+eco-4    473da5c   ECO           -         -       -      -         -       -      First pass
+eco-5    8e164dd   ECO           -         -       -      -         -       -      First pass
+pass-1   078e41c   sign-off      +45.9     0       -23.8  -         45,890  0      First pass
+eco-6    fe7d8a2+  ECO           -         -       -      -         -       -      Second pass
+eco-7    5763b35   ECO           -         -       -      -         -       -      Second pass
+eco-8    5763b35   ECO           -         -       -      -         -       -      Second pass
+eco-9    3f12b6c   ECO           -         -       -      -         -       -      Second pass
+eco-10   18a41f7   ECO           +38.1     0       -7.4   -         45,988  0      Second pass
+pass-2   a2820f7   sign-off      +46.0     0       -20.0  -         45,988  0      Second pass
+ir-3     16086f4+  IR record     -         -       -      -         -       -      Power grid
+ir-4     16086f4+  IR record     -         -       -      -         -       -      Power grid
+scan-1   16086f4   clock tree    +47.9     0       +7.4   -         -       -      Third pass
+scan-3   16086f4+  clock tree    +52.9     0       +7.4   -         -       -      Third pass
+cts-3    506b117+  clock tree    +25.0     0       +6.7   -         -       -      Third pass
+cts-4    c1f2685+  clock tree    +25.0     0       +7.4   -         -       -      Third pass
+grt-4    c1f2685+  global route  -         -       -      1,998     -       -      Third pass
+eco-11   c1f2685+  ECO           +37.1     0       -4.1   -         -       0      Third pass
+eco-12   c1f2685+  ECO           +38.0     0       +5.4   -         -       0      Third pass
+grt-5    0309b8a   global route  -         -       -      -         -       -      Third pass
+grt-6    0309b8a+  global route  -         -       -      -         -       -      Third pass
+cts-6    bb6edeb   clock tree    +1.3      0       +7.4   -         -       -      Third pass
+cts-7    ca39782   clock tree    +1.3      0       +7.4   -         -       -      Third pass
+grt-8    ca39782   global route  +8.5      0       +1.8   1,873     -       -      Third pass
+drt-3    ca39782   detail route  +8.4      0       -1.3   -         40,244  0      Third pass
+eco-13   104193d   ECO           +8.4      0       -1.9   -         40,302  0      Third pass
+eco-14   104193d   ECO           +8.3      0       +6.8   -         40,723  0      Third pass
+pass-3   3d50115   sign-off      +14.7     0       +6.8   -         40,723  0      Third pass
+eco-15   7e55c2f   ECO           +8.2      0       +6.8   -         40,831  0      Third pass
+pass-3b  c19db8b   sign-off      -         -       -      -         40,831  -      Third pass
+cts-8    b036d75   clock tree    -0.4      -0.4    +7.4   -         -       -      Release 1.0
+grt-9    b036d75   global route  +10.4     0       +7.1   2,005     -       -      Release 1.0
+drt-4    b036d75   detail route  +1.4      0       +3.0   -         40,319  0      Release 1.0
+eco-16   b036d75   ECO           +2.3      0       -42.7  -         40,391  0      Release 1.0
+eco-17   b036d75   ECO           +2.3      0       +6.8   -         40,797  0      Release 1.0
+rel-1    b036d75   sign-off      +10.3     0       +6.8   -         40,797  0      Release 1.0
+rel-2    121157a   sign-off      +10.3     0       +6.8   -         40,797  0      Release 1.0
+eco-18   121157a+  ECO           +2.5      0       -7.5   -         40,391  0      Release 1.0
+eco-19   121157a+  ECO           +2.5      0       +6.8   -         40,707  0      Release 1.0
+eco-20   ba08027   ECO           +2.5      0       -7.5   -         40,391  0      Release 1.1
+eco-21   ba08027   ECO           +2.5      0       +6.8   -         40,707  0      Release 1.1
+rel-3    ba08027   sign-off      +10.5     0       +6.8   -         40,707  0      Release 1.1
+corr-1   ba08027   sign-off      +2.5      0       +6.8   -         40,707  -      Correlation
+corr-2   ba08027+  sign-off      +2.5      0       +6.8   -         40,707  -      Correlation
+corr-3   ba08027+  sign-off      -         -       -      -         -       -      Correlation
+ir-5     911adeb+  IR record     -         -       -      -         -       -      Unbridged IR
+ir-6     911adeb+  IR record     -         -       -      -         -       -      Unbridged IR
+ir-7     911adeb+  IR record     -         -       -      -         -       -      Unbridged IR
+ir-8     911adeb+  IR record     -         -       -      -         -       -      Unbridged IR
+ir-9     16aa732+  IR record     -         -       -      -         -       -      Unbridged IR
+ir-10    16aa732+  IR record     -         -       -      -         -       -      Unbridged IR
+ir-11    16aa732+  IR record     -         -       -      -         -       -      Unbridged IR
+ir-12    16aa732+  IR record     -         -       -      -         -       -      Unbridged IR
+cts-9    63e7a73   clock tree    +54.1     0       +7.4   -         -       -      Release 1.2
+grt-10   63e7a73   global route  +49.6     0       +7.1   2,033     -       -      Release 1.2
+drt-5    63e7a73   detail route  +32.6     0       +0.2   -         40,257  0      Release 1.2
+eco-22   63e7a73   ECO           -385.7    -1065   -0.1   -         40,329  0      Release 1.2
+eco-23   b66e292   ECO           -509.1    -1321   +6.6   -         40,740  0      Release 1.2
+cong-1   911adeb+  placement     -         -       -      -         -       -      Release 1.2
+cong-2   911adeb+  global route  -         -       -      1,470     -       -      Release 1.2
+cong-3   911adeb+  global route  -         -       -      2,218     -       -      Release 1.2
+cong-4   911adeb+  global route  -         -       -      1,791     -       -      Release 1.2
+cong-5   911adeb+  global route  -         -       -      1,797     -       -      Release 1.2
+grt-11   63e7a73+  global route  -         -       -      3,136     -       -      Release 1.2
+grt-12   ecb8991   global route  -         -       -      2,171     -       -      Release 1.2
+rel-4    ecb8991   clock tree    +39.8     0       +7.0   2,171     -       -      Release 1.2
+cts-10   b66e292   clock tree    +39.8     0       +7.0   -         -       -      Release 1.2
+grt-13   b66e292   global route  +22.5     0       +6.9   2,171     -       -      Release 1.2
+drt-6    b66e292   detail route  +26.8     0       +4.3   -         40,959  0      Release 1.2
+eco-24   b66e292   ECO           +39.8     0       +6.6   -         40,980  0      Release 1.2
+eco-25   b66e292   ECO           +40.0     0       +6.6   -         41,271  0      Release 1.2
+rel-5    b66e292   sign-off      +40.0     0       +6.6   -         41,271  0      Release 1.2
+eco-26   b66e292+  ECO           +40.0     0       +5.8   -         41,333  0      Release 1.2
+=======  ========  ============  ========  ======  =====  ========  ======  =====  =======================
 
 Cells are placed standard-cell instances without taps, fill and decap,
 and the 24 macros are not counted. The synthesis row counts the mapped
@@ -144,3 +182,30 @@ drt-4 give its stage figures), and its ECO rounds eco-20 and eco-21
 wrote databases byte-identical to eco-18's and eco-19's. Their slacks
 are OpenROAD's after extraction; the hold figure of rel-3 is the
 sign-off's worst over both modes and all corners.
+
+corr-1 to corr-3 read rel-3's hand-off again: corr-1 in OpenSTA with
+each of the two SPEFs, corr-2 and corr-3 in the sign-off's timing, and
+power and IR groups with the seven-layer extraction rules named in the
+configuration (ba08027+ is ba08027 with that change). ir-5 to ir-12
+are the own IR record on rel-3's hand-off with unbridged SRAM pins, at
+911adeb and 16aa732 with the record's changes in the working tree
+(ir-5 stopped in the solver, ir-7 and ir-8 scale the M5 sheet
+resistance, and ir-9 to ir-12 widen the M5 straps on copies of the
+database). cong-1 to cong-5 ran the flow from the floorplan to the
+first global route with the floorplan changes named in the Release run
+of 1.2, section 4, in the working tree of 911adeb (cong-1 stopped at
+placement); grt-11 and grt-12 did the same with M5 straps of 0.696 um
+everywhere on rel-3's floorplan and with the release floorplan and grid.
+Their overflow is the first global route's.
+
+cts-9 to eco-22 are the stages of trial-3, a fresh clone of 63e7a73,
+which was stopped in its second ECO round. eco-23 is that round run
+again on eco-22's database with the second round of b66e292. rel-4, a
+fresh clone of ecb8991, stopped in the repair after global routing;
+its row gives the clock tree's slacks and the first global route's
+overflow. rel-5 is the release run of 1.2, one ``make signoff
+THREADS=8`` in a fresh clone of b66e292 with an empty ``build/``, whose
+stages are cts-10 to eco-25. eco-26 ran its second ECO round again on
+a copy of eco-24's database with the early port registers and the slew
+repair of the Release run of 1.2, section 7 (b66e292+ is b66e292 with
+that change, uncommitted at the time).
