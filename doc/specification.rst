@@ -456,6 +456,14 @@ then falls short in the shift mode steps back up. The repairs and the
 pass write the hold cells that each mode added, with count and area, to
 ``<stage>_hold_cells.rpt``.
 
+The second ECO round is the last to change the design, so ahead of its
+hold repair it also buffers port registers whose clock arrives more than
+35 ps before the mean that the SDC's port budgets take, repairs design
+rules with a 5% slew margin, steps up any buffer whose load is still
+over 304 ps of slew on the extracted wires, and takes out and reroutes a
+net whose wire delays a path short of its setup margin by more than
+100 ps.
+
 10. Libraries and Vt
 ====================
 

@@ -55,10 +55,10 @@ set handle [open $eco_report a]
 # 380.8 ps at SS). Registers more than the window ahead of the mean get
 # a buffer of their own at their centroid, fed from their leaf, a stage
 # at a time, up to three stages. The mean is the one that the SDC's
-# port budgets take (clock_arrival::measure, over every clock pin that
-# the clock reaches, SRAMs included). The mean of the register pins
-# alone lies 30 ps later, and with it eco-26 moved 137 pins and made 40
-# of them late.
+# port budgets take, and each register's arrival is read the same way
+# (clock_arrival::measure, in seconds). The flow's own arrivals of the
+# register pins gave a mean 30 ps later, and with it eco-26 moved 137 pins and
+# made 40 of them late.
 set early_window 35
 set slow_corner [lindex $analysis_corners 0]
 set dbu [$block getDbUnitsPerMicron]
@@ -89,9 +89,13 @@ set early_buffers 0
 set early_registers 0
 for {set stage 0} {$stage < 3} {incr stage} {
     set means {}
+    set arrivals {}
     foreach clock [all_clocks] {
         lassign [::clock_arrival::measure $clock] name pins corner_means
-        dict set means $name [dict get $corner_means $slow_corner]
+        dict set means $name [expr {[dict get $corner_means $slow_corner] * 1e12}]
+        dict for {pin corners} $pins {
+            dict set arrivals [get_full_name $pin] [expr {[dict get $corners $slow_corner] * 1e12}]
+        }
     }
     set early_groups {}
     foreach name [dict keys $port_registers] {
@@ -100,7 +104,10 @@ for {set stage 0} {$stage < 3} {incr stage} {
             continue
         }
         set clock [get_name [lindex [get_property $clock_pin clocks] 0]]
-        if {[dict get $means $clock] - [dict get [clock_arrivals $clock_pin] $slow_corner] > $early_window} {
+        if {![dict exists $arrivals [get_full_name $clock_pin]]} {
+            continue
+        }
+        if {[dict get $means $clock] - [dict get $arrivals [get_full_name $clock_pin]] > $early_window} {
             dict lappend early_groups [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
         }
     }

@@ -365,6 +365,39 @@ check-abstract     pass    247 pins as routed, M1 to M6 blocked, 2,640 M7 rectan
 check-sdc          pass    hand-off SDC within 0.005 ps of the committed one
 =================  ======  ==========================================================
 
+``signoff run signoff/tanaro_cls.toml --release -j 4`` ran on rel-5's
+hand-off in rel-5's clone after the release run (28 min). Its verdict is
+SIGNOFF FAIL on the same two checks, clocks and electrical, with 27
+checks passing, record among them with its 17 items within 2% of the
+``runs/signoff.csv`` that rel-5 wrote, and frozen, antenna, rebuilt,
+levels and faults not applicable.
+
+``make -f signoff/checks.mk own-checks-bad`` ran on rel-5's hand-off
+after the release run, with the checks of b66e292 (17 min). Each check
+failed on its bad input, and for its own reason:
+
+==============  ==============================================================
+Check           Line that shows the reason
+==============  ==============================================================
+check-layers    ``layers_above`` (1 above M7, 0 on reserved tracks) and
+                ``layers_reserved``
+track-use       1 M7 power shape on reserved M7 tracks
+vt-mix          SLVT 99.99% of cells, limit 25%
+utilization     die aspect 1.0000, target 1.20 within 1%
+clock-report    12,320 core_clk pins over a 5 ps limit at func TT
+ir-record       VDD drops 5.61% at TT with every load doubled, unbridged,
+                limit 3%
+xcheck          200 checks found an unknown control output
+scan-shift      32 mismatches
+check-model     16 port figures differ by more than 2% or 2 ps
+check-abstract  2 differences or reserved-track hits
+check-sdc       129 figures differ from the committed constraints
+==============  ==============================================================
+
+CI (``.ci/run``, which calls ``make ci``) passed in a fresh clone of
+b74f12b, whose flow is that of the floorplan and grid commit, with an
+empty environment, in 517 s.
+
 9. Before and after
 ===================
 
