@@ -336,7 +336,15 @@ the mean that the SDC's budgets take, so 40 port registers came up to
 estimate. The round now takes the SDC's mean (``clock_arrival::measure``)
 and steps a buffer whose load is over 304 ps on the extracted wires up
 the buffer ladder, which took ``place7630`` from BUFx2 to BUFx3 and its
-load to 276.3 ps in the round's view. That round, eco-27, was still being routed when this record was written. None of this is in rel-5.
+load to 276.3 ps in the round's view. With the SDC's mean, read in
+seconds, the round (eco-27) buffered 113 port-register clock pins behind
+13 buffers. Routed and extracted, and read with ``signoff run --only
+timing`` on a copy of the hand-off, eco-27 passes clocks (port skew
+28.8 ps at func SS, 0 of 220 registers over, against 55.6 ps) and keeps
+setup at +40.0 ps and hold at +6.6 ps. It still fails electrical on one
+new pin: ``_35680_/A`` reaches 329.4 ps at SS, on the net from
+``u_subset2.u_compare.best_q[11]_reg`` to which the round's own hold
+repair added ``hold15057``, and nothing after the round repairs it. None of this is in rel-5.
 
 8. Own checks
 =============
@@ -453,9 +461,11 @@ DRC, LVS                                    pass                          pass
 =========================
 
 - The sign-off fails on two items (section 7), which stand in the
-  pending list. The second ECO round's fix for both ran on a copy of
-  rel-5's first round only, after the release run, and the release run
-  of b66e292 does not hold it.
+  pending list. The second ECO round's fix ran on a copy of rel-5's
+  first round only, after the release run (eco-27). It closed the port
+  skew and the slew at ``place7630/A``, and left a new slew miss of
+  329.4 ps at ``_35680_/A`` behind its own hold repair. A release run
+  with a fixed round is still to be made.
 - Global-route overflow is 2,171 against fewer than 200 after three
   attempts (section 4), and one node-fetch loop has +40.0 ps against
   +50 (section 2). Both stand in the pending list as the project's own

@@ -113,6 +113,7 @@ eco-24   b66e292   ECO           +39.8     0       +6.6   -         40,980  0   
 eco-25   b66e292   ECO           +40.0     0       +6.6   -         41,271  0      Release 1.2
 rel-5    b66e292   sign-off      +40.0     0       +6.6   -         41,271  0      Release 1.2
 eco-26   b66e292+  ECO           +40.0     0       +5.8   -         41,333  0      Release 1.2
+eco-27   d8c59d5   ECO           +40.0     0       +6.6   -         41,367  0      Release 1.2
 =======  ========  ============  ========  ======  =====  ========  ======  =====  =======================
 
 Cells are placed standard-cell instances without taps, fill and decap,
@@ -208,4 +209,5 @@ THREADS=8`` in a fresh clone of b66e292 with an empty ``build/``, whose
 stages are cts-10 to eco-25. eco-26 ran its second ECO round again on
 a copy of eco-24's database with the early port registers and the slew
 repair of the Release run of 1.2, section 7 (b66e292+ is b66e292 with
-that change, uncommitted at the time).
+that change, uncommitted at the time), and eco-27 the same with the
+round of d8c59d5, which takes the SDC's mean.

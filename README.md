@@ -29,11 +29,14 @@ through the new floorplan's clock entry and routes.
 Both stand in `signoff/pending` with their figures, beside two of the
 respin's own targets that were missed: global-route overflow is 2,171
 against fewer than 200, and one of the twelve node-fetch loops has
-+40.0 ps against +50. The second ECO round now repairs both sign-off
-items (early port registers get a buffer of their own, and design rules
-are repaired ahead of hold). That change came after rel-5 and has run
-only on a copy of rel-5's first ECO round (Release run of 1.2, section
-7). A new release run must confirm it.
++40.0 ps against +50. The second ECO round has since gained steps for both sign-off items
+(early port registers get a buffer of their own against the SDC's mean,
+and extracted drivers over the slew limit step up). They came after
+rel-5 and ran only on a copy of rel-5's first ECO round (run eco-27,
+Release run of 1.2, section 7): the port skew passed at 28.8 ps and the
+slew at `place7630/A` closed, but a new pin behind the round's own hold
+repair reached 329.4 ps. A new release run with a fixed round is still
+to be made.
 
 Against release 1.1, rel-5 brings these changes:
 
