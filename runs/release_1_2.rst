@@ -403,8 +403,9 @@ check-sdc       129 figures differ from the committed constraints
 ==============  ==============================================================
 
 CI (``.ci/run``, which calls ``make ci``) passed in a fresh clone of
-b74f12b, whose flow is that of the floorplan and grid commit, with an
-empty environment, in 517 s.
+b74f12b with an empty environment in 517 s, and again in a fresh clone
+of 898efb1, which holds this record's runs and the second ECO round of
+eco-27, in 558 s.
 
 9. Before and after
 ===================

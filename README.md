@@ -130,7 +130,7 @@ The test command, which CI runs, is:
 It runs lock, design, bench, mutants and coverage through `signoff`, the
 flow through global placement with its log checks and the floorplan and
 scan check, and `signoff run --early` on the placed database. It took
-9 minutes (517 s) on eight threads at commit b74f12b, in a fresh clone
+9 minutes (558 s) on eight threads at commit 898efb1, in a fresh clone
 with an empty environment.
 
 | Command | What it does |
