@@ -462,7 +462,22 @@ hold repair it also buffers port registers whose clock arrives more than
 rules with a 5% slew margin, steps up any buffer whose load is still
 over 304 ps of slew on the extracted wires, and takes out and reroutes a
 net whose wire delays a path short of its setup margin by more than
-100 ps.
+100 ps. It also gives a node-fetch loop endpoint with less than 55 ps
+of setup at SS a clock buffer of its own (BUFx4, up to three in series),
+where the endpoint's register keeps at least 150 ps on every path that
+it launches: the loop's capture clock then comes later, and the hold
+repair that follows mends the paths into the register.
+
+A net whose pins the round changes is routed again, and its new route
+can carry more capacitance than the extracted one: on one 87 um net the
+route went from 17.1 to 22.6 fF and the far load's slew at SS from 260
+to 329 ps. After its hold repair the round therefore runs a slew guard.
+Every signal net that the round has changed and whose extracted slew
+was over 240 ps has its driver sized up within its Vt (buffers, scan
+flip-flops and inverters, on their drive ladders) until the extracted
+slew, scaled by 1.35 and by the drive ratio, is within 304 ps. A driver
+that the guard sizes up is faster, so the hold repair and recovery run
+once more after it, and the guard then only reports.
 
 10. Libraries and Vt
 ====================

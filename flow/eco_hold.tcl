@@ -136,6 +136,74 @@ for {set stage 0} {$stage < 3} {incr stage} {
 }
 puts $handle "early port registers: $early_registers clock pins moved behind $early_buffers buffers"
 
+# Useful skew on the node-fetch loops. In rel-5 the loop of subset 1
+# engine 1 ended the first round at +40.0 ps against its +50 ps target
+# with no hold cell on it: its capture registers ram_address_q[6] and
+# [7] hang on leaf 34, whose clock arrives 89 ps ahead of the launch
+# register's at SS, while their own paths, to the node SRAM's address
+# and the bucket registers, keep more than 650 ps. A loop endpoint
+# under 55 ps at SS whose register keeps at least 150 ps on every path
+# it launches is therefore moved behind a clock buffer of its own, up to
+# three in series; the hold repair below mends what the later clock
+# costs on paths into it.
+set loop_target 55
+set loop_room 150
+set loop_buffers 0
+set loop_registers {}
+for {set stage 0} {$stage < 3} {incr stage} {
+    set late_groups {}
+    foreach subset {0 1 2} {
+        for {set engine 0} {$engine < $::env(ENGINES_PER_SUBSET)} {incr engine} {
+            set cells [get_cells -regexp "u_subset${subset}\\.g_engine\\\[$engine\\\]\\.u_engine\\..*"]
+            # A later find_timing_paths frees the paths of an earlier
+            # one, so the endpoints are read out first.
+            set endpoints {}
+            foreach path [find_timing_paths -from $cells -to $cells -path_delay max -slack_max $loop_target -group_path_count 50 -endpoint_path_count 1] {
+                lappend endpoints [get_full_name [get_property $path endpoint]] [get_property $path slack]
+            }
+            foreach {endpoint slack} $endpoints {
+                set cell [get_cells -of_objects [get_pins $endpoint]]
+                set name [get_full_name $cell]
+                set clock_pin [get_pins -quiet $name/CLK]
+                if {$clock_pin eq "" || [dict exists $port_registers $name]} {
+                    continue
+                }
+                if {[llength [find_timing_paths -from $cell -path_delay max -slack_max $loop_room]]} {
+                    continue
+                }
+                set net [get_full_name [get_nets -of_objects $clock_pin]]
+                if {![dict exists $late_groups $net] || [get_full_name $clock_pin] ni [lmap pin [dict get $late_groups $net] {get_full_name $pin}]} {
+                    dict lappend late_groups $net $clock_pin
+                }
+                puts $handle [format "loop     %-60s %6.1f ps at SS, stage %d" $endpoint $slack $stage]
+            }
+        }
+    }
+    if {![dict size $late_groups]} {
+        break
+    }
+    dict for {net pins} $late_groups {
+        set sum_x 0
+        set sum_y 0
+        foreach pin $pins {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+            dict set loop_registers [get_full_name $pin] 1
+        }
+        set count [llength $pins]
+        set buffer_name "eco2_clkbuf_loop_$loop_buffers"
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
+            -load_pins [lmap pin $pins {get_full_name $pin}] \
+            -location [list [expr {$sum_x / double($count) / $dbu}] [expr {$sum_y / double($count) / $dbu}]] \
+            -buffer_name $buffer_name \
+            -net_name ${buffer_name}_net
+        [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+        incr loop_buffers
+    }
+}
+puts $handle "loop endpoints: [dict size $loop_registers] clock pins moved behind $loop_buffers buffers"
+
 # The first round repaired hold to 8 ps on the finished route's
 # parasitics (8.3 ps worst in its view) and read -7.4 ps at FF on
 # u_merge.transfer_q[46] once routed and extracted. This round therefore
@@ -151,6 +219,19 @@ puts $handle "early port registers: $early_registers clock pins moved behind $ea
 set hold_margin  15
 set setup_margin 25
 report_slack $handle before func
+
+# Each signal net's worst load slew at SS on the extracted wires, kept
+# for the slew guard after the hold repair below.
+set extracted_slew {}
+foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew > 200} {
+        set name [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
+        if {![dict exists $extracted_slew $name] || [dict get $extracted_slew $name] < $slew} {
+            dict set extracted_slew $name $slew
+        }
+    }
+}
 
 # A net that the first round added can come back from its route on a
 # wide detour. In trial-3 the new wire buffer of tw_data[39] drove rule
@@ -228,16 +309,111 @@ foreach pin [get_pins -hierarchical * -filter "direction == input"] {
 puts $handle "buffer steps up for slew: $upsized"
 report_slack $handle rules func
 
+# Slew guard. A net whose pins this round changes is routed again, and
+# its new route can carry more capacitance than the extracted one: in
+# eco-27 the hold cell hold15057 joined net _02452_ (the QN of
+# u_subset2.u_compare.best_q[11]_reg, 87 um to _35680_/A), whose route
+# went from 17.1 to 22.6 fF, and the far load's slew at SS from 260.1 to
+# 329.4 ps against 320. Every signal net that the round has changed so
+# far and whose extracted slew was over 240 ps (320 less a quarter) has
+# its driver sized up, within its Vt, until the extracted slew scaled by
+# the 1.35 that eco-27 saw and by the drive ratio is within 304 ps.
+# Buffers and scan flops are sized; any other driver is reported.
+set guard_ladders {
+    BUFx {2 3 4 5 6f 8 10 12}
+    SDFHx {1 2 3 4}
+    INVx {1 2 3 4 5 6 8 11 13}
+}
+proc slew_guard {block before extracted_slew handle apply} {
+    set sized 0
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set touched [$net getName] 1
+            }
+        }
+    }
+    foreach name [lsort [dict keys $touched]] {
+        if {![dict exists $extracted_slew $name] || [dict get $extracted_slew $name] <= 240} {
+            continue
+        }
+        set slew [dict get $extracted_slew $name]
+        set driver ""
+        foreach iterm [[$block findNet $name] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        # The size is worked out from the driver that the wire was
+        # extracted with.
+        set original $master
+        if {[dict exists $before [$inst getName]]} {
+            set original [lindex [dict get $before [$inst getName]] 0]
+        }
+        set resized ""
+        dict for {family sizes} $::guard_ladders {
+            if {![regexp "^${family}(\\w+?)_ASAP7_75t_(L|R|SL)\$" $original -> size flavor]} {
+                continue
+            }
+            set step [lsearch -exact $sizes $size]
+            if {$step < 0} {
+                break
+            }
+            set needed [expr {[string trimright $size f] * $slew * 1.35 / 304.0}]
+            while {$step < [llength $sizes] - 1 && [string trimright [lindex $sizes $step] f] < $needed} {
+                incr step
+            }
+            set resized ${family}[lindex $sizes $step]_ASAP7_75t_$flavor
+            break
+        }
+        if {$resized eq $master} {
+            continue
+        }
+        if {$resized eq "" || !$apply} {
+            puts $handle [format "guard    %-40s %6.1f ps extracted, driver %s %s left" $name $slew [$driver getName] $master]
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster $resized]
+        incr sized
+        puts $handle [format "guard    %-40s %6.1f ps extracted, driver %s %s -> %s" $name $slew [$driver getName] $master $resized]
+    }
+    return $sized
+}
+
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R *_ASAP7_75t_R}]
 hide_synchronizer_hold
 set hold_report $report_dir/${eco_stage}_hold_cells.rpt
 file delete -force $hold_report
-report_hold_repair $hold_report $eco_stage func [counted_hold_repair func -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 5]
-read_constraints shift
-report_slack $handle before shift
-read_constraints func
-report_hold_repair $hold_report $eco_stage shift [counted_hold_repair shift -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 5]
-recover_hold_cells 50 $hold_margin $hold_report $eco_stage
+# A driver that the guard sizes up is faster, so hold is repaired and
+# recovered once more after it; the guard then runs again on what that
+# pass changed, and what it still finds is reported only.
+for {set pass 0} {$pass < 2} {incr pass} {
+    report_hold_repair $hold_report $eco_stage func [counted_hold_repair func -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 5]
+    read_constraints shift
+    report_slack $handle before shift
+    read_constraints func
+    report_hold_repair $hold_report $eco_stage shift [counted_hold_repair shift -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 5]
+    recover_hold_cells 50 $hold_margin $hold_report $eco_stage
+    set guarded [slew_guard $block $before $extracted_slew $handle [expr {$pass == 0}]]
+    puts $handle "slew guard pass $pass: $guarded drivers sized up"
+    if {!$guarded} {
+        break
+    }
+}
 read_constraints shift
 report_slack $handle repaired shift
 read_constraints func
