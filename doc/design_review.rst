@@ -181,7 +181,7 @@ open: hold cells that cost setup, the congestion at the rule SRAMs, and
 the IR figure without SRAM pin bridging. Its review against the run
 records and flow scripts of release 1.1 gave five findings, all serious.
 The last column names the runs that answer each finding, whose figures
-are in the Release run of 1.2.
+are in the Release runs of 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -204,9 +204,10 @@ are in the Release run of 1.2.
      - Every stage follows its hold repair with a pass that steps hold
        cells down to smaller delay cells while the hold through each
        cell keeps 15 ps in both modes at both corners.
-     - trial-3 (the loop +51.3 ps after the first ECO round) and rel-5
-       (no hold cell on the worst loop, which has +40.0 ps against +50,
-       pending; hold cells by mode, section 1)
+     - trial-3 (the loop +51.3 ps after the first ECO round), rel-5
+       (no hold cell on the worst loop, which had +40.0 ps against +50)
+       and rel-6 (every loop +60.5 ps or more once the second ECO round
+       delays the loop endpoints' clock; hold cells by mode, section 1)
    * - P2
      - Global routing leaves 2,005 overflow, all of it at x 120 to
        170 um over rule SRAMs 0 and 1 and their compare channel in each
@@ -219,9 +220,9 @@ are in the Release run of 1.2.
        nets) is taken at its cause, and judged against the channel of
        pair 1. A change to the M5 straps is judged against the
        unbridged IR figure of P3.
-     - cong-1 to cong-5, grt-12 and rel-5 (the bus left the channel,
-       gcells over capacity 531 to 164; overflow 2,171 against 200,
-       pending; section 4)
+     - cong-1 to cong-5, grt-12, rel-5 and rel-6 (the bus left the
+       channel, gcells over capacity 531 to 164; overflow 2,171 against
+       200, pending; section 4)
    * - P3
      - The IR figures bridge each SRAM's supply pins into one node, in
        the sign-off and in the own IR record alike, so current crosses
@@ -234,9 +235,9 @@ are in the Release run of 1.2.
        pins and joins them only through the block's grid, and judges
        that drop against 3% at TT. The bridged figure stays beside it
        for comparison with the sign-off.
-     - ir-6 (3.01% and 3.04% on rel-3, a miss), ir-9 to ir-12 and
-       rel-5 (2.80% and 2.87% on the widened grid; section 3); the
-       record's bad input fails (section 8)
+     - ir-6 (3.01% and 3.04% on rel-3, a miss), ir-9 to ir-12, rel-5
+       and rel-6 (2.80% and 2.87% on the widened grid; section 3); the record's
+       bad input fails (section 8)
    * - P4
      - The IR load counts the SRAMs twice: the sign-off adds the
        specification's 1.5 and 3 mW per macro (54.0 mW) to what their
@@ -251,8 +252,9 @@ are in the Release run of 1.2.
        Notes, section 6.3). The own IR record gives the drop with the
        specification's SRAM figures alone beside it, and SS, 0.63 V
        beside TT.
-     - rel-5's own IR record at both loads and both corners (section 3)
-       and its power by group (README)
+     - the own IR record of rel-5 and rel-6 at both loads and both
+       corners (section 3) and rel-6's power by group (README,
+       Tanaro-CLS Integration Notes, section 6.3)
    * - P5
      - ``core_clk`` enters on the south edge at x 141.2 to 149.2 um, at
        the foot of the pair-0 channel of the south band and inside the

@@ -329,7 +329,7 @@ drop on the hand-off database is compared with the sign-off's below.
 6.3 Power by group
 ------------------
 
-The sign-off's power analysis of run rel-3 timed the final netlist with
+The sign-off's power analysis of run rel-6 timed the final netlist with
 its extracted parasitics at TT, with the activity of the bench's
 workload run and the core clock at the signed-off 1111 ps. Its total is
 split by group below.
@@ -523,7 +523,7 @@ other cell and net. No port path passes through an SRAM pin: the model
 check's block session (section 8.5) searches, in each mode and corner,
 every path from an input port to an SRAM pin and from an SRAM pin to an
 output port, at both setup and hold, and fails if it finds one. On the
-hand-off of run rel-3 it found none at any mode and corner (the two
+hand-off of run rel-6 it found none at any mode and corner (the two
 SRAM columns of the table in section 8.5), so the port arcs above do
 not rest on the SRAM views. What does rest on them is the block's internal
 timing, which the sign-off marks as an estimate for every path that
@@ -572,14 +572,18 @@ DRC and LVS decks apply unchanged.
 10. Known limits and open items
 ===============================
 
-The block is signed off. Release 1.1 is the hand-off of run rel-3,
+The block is signed off. Release 1.2 is the hand-off of run rel-6,
 whose sign-off verdict is SIGNOFF PASS in both modes at SS, TT and FF,
-with every own check passing. The pending list holds no row. In release
-1.0 (run rel-2) the clock tree held two pins at up to 127.4 ps at SS
-behind a repeater of the first ECO round; in rel-3 every tree pin is
-within 73.4 ps at SS, 72.0 at TT and 72.8 at FF, against the
+with every own check passing. The pending list holds one row, an own
+target of the project that the sign-off does not read: global routing
+overflows by 2,171 against a target of 200, while the detailed route
+is clean. Every clock-tree pin is within 68.6 ps at SS, 65.6 at TT and 66.1 at FF, against the
 constraints' clock-path limit of 85 ps, and the register clock pins
-within 40.7 ps at TT.
+within 48.8 ps at TT. Release 1.2 moved the core clock and reset pins
+to x 97.8 to 105.8 um on the south edge and the ring pins to x 189.2 to
+197.2 um on the north edge (Appendix A). Release 1.1 had the core clock
+and reset at x 141.2 and 143.5 um and the ring pins at x 137.1 to
+144.3 um.
 
 The chip should also know the limits below.
 
@@ -593,8 +597,8 @@ The chip should also know the limits below.
   at 0 only, and ``scan_out`` was not compared.
 - One set of RC rules serves every corner, so the slow and fast
   corners differ in their cells alone.
-- Setup is met with +10.5 ps and hold with +6.8 ps at the worst mode
-  and corner (run rel-3).
+- Setup is met with +51.7 ps and hold with +6.6 ps at the worst mode
+  and corner (run rel-6).
 - The SRAM views are typical only, so the internal timing of every
   path that touches an SRAM is an estimate.
 
@@ -620,10 +624,8 @@ Its defaults read ``build/tanaro_cls/views``,
 ``build/signoff/tanaro_cls``. The script stops with a message, and
 leaves the tables as they were, when a file, a pin, an arc, a port
 figure, a reference arrival, a feed point or a figure that it needs is
-missing. The tables were written from run rel-3's views, own checks
-and sign-off, at commit ba08027, with the model check of commit 97aab7d
-run on the same views after the release run (its SRAM port-path
-query).
+missing. The tables were written from run rel-6's views, own checks
+and sign-off, at commit d237bf9.
 
 Appendix A. Pin list
 ====================

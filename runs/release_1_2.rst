@@ -1,10 +1,10 @@
 .. ------------------------------------------------------------------
-.. release_1_2.rst : record of the release run of Tanaro-CLS 1.2
+.. release_1_2.rst : record of the release runs of Tanaro-CLS 1.2
 .. ------------------------------------------------------------------
 
-===========================
-Release run of 1.2 (rel-5)
-===========================
+=====================================
+Release runs of 1.2 (rel-5, rel-6)
+=====================================
 
 Release 1.2 is the block's first respin after release 1.1. Function,
 outline, pin edges, the reserved M7 tracks and the strap-end feed are
@@ -15,16 +15,26 @@ widens the grid where that reading missed 3%, moves the table-write bus
 out of the rule channel where global routing overflowed, and has the
 sign-off extract with the same rules as the flow.
 
-Run rel-5 is one ``make signoff THREADS=8`` in a fresh clone of commit
-b66e292 with an empty ``build/``, from 19:15 to 22:24 (3 h 9 min). It
-built every stage from synthesis to the second ECO round, the hand-off
-views and both layout pictures, ran ``signoff run
+Run rel-6 is the release run of 1.2: one ``make signoff THREADS=8`` in a
+fresh clone of commit d237bf9 with an empty ``build/``, from 00:32 to
+04:20 (3 h 48 min, with other runs beside it on the machine). It built
+every stage from synthesis to the second ECO round, the hand-off views and both layout pictures, ran ``signoff run
 signoff/tanaro_cls.toml -j 8 --record`` on the hand-off and then the
-project's eleven own checks. The sign-off's verdict is SIGNOFF FAIL on
-two checks, clocks and electrical (section 7). Every own check passed,
-and ``make signoff`` ended with status 2 for the sign-off.
+project's eleven own checks. The sign-off's verdict is SIGNOFF PASS,
+with 28 checks passing (section 7). Every own check passed, and
+``make signoff`` ended with status 0.
 
-Two runs came before it. trial-3, a fresh clone of 63e7a73, ran the
+Run rel-5, one ``make signoff THREADS=8`` in a fresh clone of commit
+b66e292, from 19:15 to 22:24 (3 h 9 min), was the first release run of
+1.2. Its sign-off failed on two checks, clocks and electrical, and
+every own check passed. The fixes are in the second ECO round only
+(section 7), so rel-6's stages up to the first ECO round repeat rel-5's:
+its netlists, DEF, reports and extracted parasitics up to ``7_eco``
+equal rel-5's, and so are its figures in sections 1 to 6 but for the second
+round's. Those sections give rel-5's figures where the second round
+does not change them.
+
+Two runs came before rel-5. trial-3, a fresh clone of 63e7a73, ran the
 hold recovery and setup margins of section 1 on release 1.1's floorplan
 and grid. Its stages up to placement are byte-identical to rel-3's, so
 it shows what the timing changes give alone, and its first ECO round
@@ -78,6 +88,8 @@ clock tree         2,492 cells   10 cells      9 of 9 cells short of 50 ps stepp
 global route       541 (55.0)    3 (0.3)       26 of 28 stepped down; +48.1 ps
 ECO 1              4 (0.4)       0             6 of 6 stepped down; +38.9 ps
 ECO 2              290 (29.6)    1 (0.1)       3 of 3 stepped down; +40.9 ps
+ECO 2, rel-6       371 (37.9)    1 (0.1)       3 of 3 stepped down; +51.6 ps, then a
+                                               second pass after the slew guard: 0 cells
 =================  ============  ============  ===========================================
 
 No step was taken back for the shift mode in any stage. On release
@@ -91,22 +103,67 @@ The hold cells by the mode whose repair added them, and by path kind in
 the hand-off (``doc/scripts/hold_cells.tcl``, a cell whose fanout
 reaches a scan input through buffers counting as a scan cell):
 
-======================================  ============================  ============================
-Hold cells                              rel-3                         rel-5
-======================================  ============================  ============================
-at the clock tree, scan / other         757 / 1,089                   768 / 1,734
-at the clock tree, total                1,846, 188.3 um2              2,502, 254.9 um2
-in the hand-off, scan / other           1,146 / 1,707                 1,077 / 2,263
-in the hand-off, total                  2,853, 291.1 um2              3,340, 340.1 um2
-leaf changes along the scan chains      1,086                         1,059
-======================================  ============================  ============================
+===================================  ==================  ==================  ==================
+Hold cells                           rel-3               rel-5               rel-6
+===================================  ==================  ==================  ==================
+at the clock tree, scan / other      757 / 1,089         768 / 1,734         as rel-5
+at the clock tree, total             1,846, 188.3 um2    2,502, 254.9 um2    as rel-5
+in the hand-off, scan / other        1,146 / 1,707       1,077 / 2,263       1,152 / 2,269
+in the hand-off, total               2,853, 291.1 um2    3,340, 340.1 um2    3,421, 348.4 um2
+leaf changes along the scan chains   1,086               1,059               1,095
+===================================  ==================  ==================  ==================
 
 The functional repairs add nearly all the cells in both modes' paths,
 since the functional mode times the scan inputs too, and the shift
-repairs add only what is left. The hand-off holds 487 cells more than
-rel-3, 556 more on other paths and 69 fewer on scan paths. The increase
-came with the new floorplan and its tree, whose clock enters at the
-group gap, and its cause was not analysed.
+repairs add only what is left. rel-6's second ECO round moved 117 clock
+pins behind new buffers (section 7), and the chains gained 36 leaf
+changes with them. Its hold repair added 372 cells, against 291 in
+rel-5's round. The
+hand-off of rel-5 held 487 cells more than rel-3, 556 more on other
+paths and 69 fewer on scan paths.
+
+The increase was traced after the release run, on rel-3's and rel-5's
+clock-tree databases with the hold cells taken out (hold need within
+0.1% of what each repair logged) and on each release's tree stage run
+again up to its clock-slew pass (``flow/tree_slew.tcl``), whose tree
+matched the hand-off's at every clock pin. The tree builder is not the
+cause. Its tree for the new floorplan was tighter than rel-3's (core
+clock sinks at SS from 343 to 467 ps, against 350 to 505 ps), and its
+non-scan hold need, summed over endpoints to 10 ps, was 19.3 ns against
+34.4 ns. The slew pass then repeats the far half of a slow trunk net's
+loads at a point halfway to them, and on the new trunk it put five
+repeaters in series between ``clkbuf_1_0_0_core_clk`` and
+``clkbuf_leaf_9_core_clk`` (one in rel-3), zig-zagging west to x 102 um
+and back. That leaf's 726 registers, subset 0's bucket, read and first
+gates and the write port's copy gate among them, came up to 577 ps at
+SS, and a second branch (subset 2's read gate, behind three repeaters)
+to 471 ps. The sinks then spread from 335 to 577 ps, the non-scan hold
+need rose to 46.6 ns, and the tree's hold repair padded the short
+paths into those branches:
+
+====================================================  ==========  ==========
+Non-scan hold cells at the tree, by capture           rel-3       rel-5
+====================================================  ==========  ==========
+subset 0 bucket (``bucket_key_q``) and the engine     5           550
+``key_q`` nets that feed it
+subset 2 bucket to read (``read_key_q``)              0           212
+subset 0 compare (``best_q``)                         105         1
+dispatch key inputs                                   256         182
+SRAM write data and node SRAMs                        342         271
+other                                                 390         531
+total                                                 1,098       1,747
+====================================================  ==========  ==========
+
+The skew on the paths that these cells serve (capture late minus launch
+early, at FF) averaged 107 ps in rel-5 against 61 ps in rel-3, and 760
+cells served paths with more than 100 ps. A slew pass that puts no more
+than one repeater in series on a branch, or a rebalancing step after
+it, would take back an estimated 550 to 650 cells. Neither was tried,
+since the pass runs at the clock tree and a change there rebuilds every
+later stage. Two settings of the tree builder were tried on rel-5's
+placement and stopped after the slew pass: a buffer distance of 40 um
+gave 253 trunk repeaters with 77 nets still over 60 ps, and a
+characterization slew of 30 ps gave the same 74 repeaters.
 
 2. Setup margin
 ===============
@@ -117,6 +174,9 @@ second ECO round (``8_eco_loops.rpt``), in ps:
 ==========  ==========  ==========  ==========  ==========
 Subset      engine 0    engine 1    engine 2    engine 3
 ==========  ==========  ==========  ==========  ==========
+0, rel-6    +79.7       +70.0       +68.8       +60.5
+1, rel-6    +131.3      +62.6       +95.3       +95.3
+2, rel-6    +69.7       +132.8      +111.7      +107.0
 0, rel-5    +79.7       +70.0       +58.2       +60.4
 1, rel-5    +131.3      +40.0       +95.3       +95.3
 2, rel-5    +69.7       +132.8      +111.7      +106.9
@@ -125,15 +185,21 @@ Subset      engine 0    engine 1    engine 2    engine 3
 2, rel-3    +96.4       +118.1      +125.0      +112.8
 ==========  ==========  ==========  ==========  ==========
 
-Eleven loops meet +50 ps. The loop of engine 1 in subset 1, from
-``c_context_q[2]`` to ``ram_address_q[6]``, has +40.0 ps and is the
-design's worst path, +40.0 ps in the sign-off as well (target +25). No
-hold cell is on it. Its capture clock arrives 89 ps before its launch
-clock at SS (314.2 against 403.6 ps, leaves 34 and 18), and setup repair
-works to 30 ps, not to the loops' 50, so nothing in the flow takes it
-further. It stands in the pending list. On release 1.1's floorplan
-(trial-3) the timing changes alone gave every loop +51.1 ps or more
-after the first ECO round, with the loop of section 1 at +51.3 ps.
+In rel-5 eleven loops met +50 ps. The loop of engine 1 in subset 1,
+from ``c_context_q[2]`` to ``ram_address_q[6]``, had +40.0 ps and was
+the design's worst path, +40.0 ps in the sign-off as well (target +25).
+No hold cell was on it. Its capture clock arrived 89 ps before its
+launch clock at SS (314.2 against 403.6 ps, leaves 34 and 18), and
+setup repair works to 30 ps, not to the loops' 50, so nothing in the
+flow took it further. rel-6's second ECO round gives such a loop
+endpoint a clock buffer of its own where the register has room on its
+own paths (section 7). It moved ``ram_address_q[6]`` and ``[7]`` of that
+engine and of engine 2 in subset 0 behind two BUFx4 cells, and every
+loop then has +60.5 ps or more. The design's worst path in the sign-off
+is now a compare path of subset 2 (``rule_priority_q[0]`` to
+``best_q[29]``) at +51.7 ps. On release 1.1's floorplan (trial-3) the
+timing changes alone gave every loop +51.1 ps or more after the first
+ECO round, with the loop of section 1 at +51.3 ps.
 
 3. IR drop without SRAM pin bridging
 ====================================
@@ -172,7 +238,8 @@ sign-off                               2.30%        2.35%        2.15%        2.
 
 The rel-3 column is run ir-6 on rel-3's hand-off, and the rel-5 column
 the own IR record within ``make signoff`` of rel-5. Both rest on 127.9
-mW. The worst pins are the node SRAMs of engines 1 and 2 in subset 1.
+mW. rel-6's record gives the same figures on every row, and its
+sign-off 2.15% and 2.23%. The worst pins are the node SRAMs of engines 1 and 2 in subset 1.
 
 The drop at SS, 0.63 V, is over 3% on both rails (3.46% and 3.54%). The limit is
 judged at TT, the corner of the sign-off's power figure. Bringing SS
@@ -258,7 +325,7 @@ ECO rounds did this before, and the stages before them now do too.
 6. ECO rounds and the routing fault of trial-3
 ==============================================
 
-The ECO rounds of rel-5, at SS in the functional mode from OpenROAD with
+The ECO rounds of rel-5, and rel-6's second round, at SS in the functional mode from OpenROAD with
 both corners loaded, on the extracted wires of each round's input and
 result:
 
@@ -273,6 +340,11 @@ ECO 2         +40.0       +6.6     no slow wire found, hold repaired to 15 ps in
                                    both modes (291 cells), 3 hold cells stepped
                                    down, 578 nets rerouted; 1 attempt, 0
                                    violations
+ECO 2, rel-6  +51.7       +6.6     113 port-register and 4 loop clock pins moved
+                                   behind 15 buffers, 2 buffers stepped up, hold
+                                   repaired to 15 ps (372 cells), 1 driver sized
+                                   by the slew guard, 727 nets rerouted; 1
+                                   attempt, 0 violations
 ============  ==========  =======  ==================================================
 
 In trial-3 the first round's ``repair_design`` buffered the wire from
@@ -288,15 +360,36 @@ SS, takes their wire out and reconnects their driver. On eco-22 it
 found the three nets (868, 745 and 653 ps), but the incremental global
 route gave them the same guides again, and setup after the round was
 -509.1 ps (eco-23). The check is in the release flow and found nothing
-in rel-5, whose first round changed only 27 cells. It does not repair
+in rel-5 or rel-6, whose first round changed only 27 cells. It does not repair
 such a net, so the fault stays open as a weakness (section 10).
 
 7. Sign-off
 ===========
 
-``signoff run signoff/tanaro_cls.toml -j 8 --record`` ran on the
-hand-off of the second ECO round, both modes at SS, TT and FF. The
-verdict is SIGNOFF FAIL: 26 checks pass, clocks and electrical fail,
+In rel-6, ``signoff run signoff/tanaro_cls.toml -j 8 --record`` ran on
+the hand-off of the second ECO round, both modes at SS, TT and FF. The
+verdict is SIGNOFF PASS: 28 checks pass, and frozen, antenna, rebuilt,
+levels, faults and record have nothing to judge (record wrote its 15
+figures to ``runs/signoff.csv``). The sign-off's lines for the closest
+figures:
+
+::
+
+    setup/func/SS              0.051653 ns (at least 0), u_subset2.u_compare.g_compare[2].u_rule_compare.rule_priority_q[0]_reg/QN to u_subset2.u_compare.best_q[29]_reg/D
+    hold/func/FF               0.006604 ns (at least 0), u_ring_reset_sync.u_stage1/QN to u_ring_reset_sync.u_stage2/D
+    port_skew/func/SS/core_clk 0.028855 ns (at most 0.05555), u_dispatch.input_key_q[64]_reg/CLK at 0.3522, mean 0.381; 0 of 220 port registers over
+    slew/func/TT               48.815 ps (at most 60), u_merge.transfer_q[142]_reg/CLK; 0 of 10030 pins over
+    slew/func/SS               0 pins over; worst _52487_/A1 0.2899 ns (at most 0.32)
+    capacitance/func/FF        0 pins over; worst _49877_/Y 10.85 fF (at most 23.04)
+    drop/VDD                   2.1494 % (at most 3), 15 mV at u_subset1.g_engine[1].u_engine.u_node_ram.u_macro (43.568, 137.808)
+    drop/VSS                   2.2343 % (at most 3), 15.6 mV at u_subset1.g_engine[2].u_engine.u_node_ram.u_macro (63.71, 137.424)
+    total                      127.9 mW on the run test=workload,seed=8, mode func, corner TT
+
+The rest of this section gives rel-5's failures and the changes to the
+second ECO round that closed them.
+
+In rel-5 the same command ran on rel-5's hand-off. Its
+verdict was SIGNOFF FAIL: 26 checks pass, clocks and electrical fail,
 and frozen, antenna, rebuilt, levels, faults and record are not
 applicable (record wrote its 15 figures to ``runs/signoff.csv``). The
 sign-off's lines for the failing items and the closest figures:
@@ -319,7 +412,7 @@ them, comes early, where the first ECO round moves only late ones. And
 ``place7630`` ends an 81 um BUFx2 wire of ``tw_data[48]`` across rule
 SRAM 1 of subset 2, which the finished route held within 320 ps and the
 first round's result did not. The second ECO round repaired hold only.
-Both items stand in the pending list with these figures.
+Both items stood in the pending list with these figures until rel-6.
 
 The second ECO round has since gained two steps ahead of its hold
 repair: early port registers get a buffer of their own (more than 35 ps
@@ -346,11 +439,51 @@ new pin: ``_35680_/A`` reaches 329.4 ps at SS, on the net from
 ``u_subset2.u_compare.best_q[11]_reg`` to which the round's own hold
 repair added ``hold15057``, and nothing after the round repairs it. None of this is in rel-5.
 
+That net, from the QN of ``u_subset2.u_compare.best_q[11]_reg`` across
+87 um to ``_35680_/A``, had 17.1 fF and 260.1 ps at the far pin on the
+first round's extraction. The hold cell joined it beside the driver, so
+its wire was taken out and routed again, and the new route carried
+22.6 fF, which took the far pin to 329.4 ps. Any net that a round
+changes is routed again this way, and the round's own view cannot
+foresee the new route. The round now keeps each net's worst extracted
+slew from before its changes, and after the hold repair and recovery a
+slew guard sizes up, within its Vt, the driver of every signal net that
+the round has changed and whose extracted slew was over 240 ps, so that
+the extracted slew scaled by 1.35 (what eco-27 saw) and by the drive
+ratio is within 304 ps (Tanaro-CLS Design Specification, section 9.1).
+Hold repair and recovery then run once more. On the same copy of
+rel-5's first round (eco-28) the guard sized that one driver, SDFHx1 to
+SDFHx2, and no pin in the routed result has more than 300 ps at SS.
+``signoff run --only timing`` on a copy of its hand-off passed clocks
+and electrical, with setup +40.0 ps and hold +6.6 ps.
+
+The same round also takes up the loop of section 2. A loop endpoint
+with less than 55 ps of setup at SS, whose register keeps at least
+150 ps on every path that it launches, is moved behind a BUFx4 clock
+buffer of its own. On the copy (eco-29, commit d237bf9) this moved four
+registers behind two buffers:
+
+::
+
+    loop     u_subset0.g_engine[2].u_engine.ram_address_q[6]_reg/D          47.8 ps at SS, stage 0
+    loop     u_subset0.g_engine[2].u_engine.ram_address_q[7]_reg/D          52.5 ps at SS, stage 0
+    loop     u_subset1.g_engine[1].u_engine.ram_address_q[6]_reg/D          40.9 ps at SS, stage 0
+    loop     u_subset1.g_engine[1].u_engine.ram_address_q[7]_reg/D          45.0 ps at SS, stage 0
+    loop endpoints: 4 clock pins moved behind 2 buffers
+
+Their own paths go to the node SRAM's address and to the bucket
+registers, with more than 650 ps of setup. Routed and extracted, every
+loop had +60.5 ps or more, and ``signoff run --only timing`` on a copy
+of the hand-off passed every timing group, with setup +51.7 ps and hold
++6.6 ps. The release run rel-6 is commit d237bf9.
+
 8. Own checks
 =============
 
-The own checks ran on the same hand-off, GDS and views, as ``make
-signoff`` runs them, at commit b66e292.
+The own checks ran on rel-6's hand-off, GDS and views, as ``make
+signoff`` runs them, at commit d237bf9. In rel-5 they passed as well,
+with the figures of rel-6 but for the Vt mix (LVT 92.0%, RVT 8.0% of
+41,271 cells) and 2,640 M7 rectangles in the abstract.
 
 =================  ======  ==========================================================
 Check              Result  Figure
@@ -358,7 +491,7 @@ Check              Result  Figure
 check-layers       pass    0 shapes above M7, 0 on reserved M7 tracks
 track-use          pass    power 67.7% / 15.3% / 57.4% of M5 / M6 / M7, signal 3.7% /
                            9.9% / 0.6%, reserved 33.3% of M7 free
-vt-mix             pass    SLVT 0.00% (2 cells), LVT 92.0%, RVT 8.0% of 41,271 cells
+vt-mix             pass    SLVT 0.00% (2 cells), LVT 91.8%, RVT 8.2% of 41,371 cells
 utilization        pass    50.24% at placement, die aspect 1.2094
 clock-report       pass    every tree pin within 85 ps in both modes, worst 68.6 /
                            65.6 / 66.1 ps at SS / TT / FF (a buffer input)
@@ -368,21 +501,23 @@ xcheck             pass    control outputs known after reset, four engines
 scan-shift         pass    16 chains shift 64 bits each
 check-model        pass    every port figure within 2% or 2 ps, both modes, three
                            corners, no port path through an SRAM
-check-abstract     pass    247 pins as routed, M1 to M6 blocked, 2,640 M7 rectangles
+check-abstract     pass    247 pins as routed, M1 to M6 blocked, 2,636 M7 rectangles
                            clear of the 378 reserved bands
 check-sdc          pass    hand-off SDC within 0.005 ps of the committed one
 =================  ======  ==========================================================
 
-``signoff run signoff/tanaro_cls.toml --release -j 4`` ran on rel-5's
-hand-off in rel-5's clone after the release run (28 min). Its verdict is
-SIGNOFF FAIL on the same two checks, clocks and electrical, with 27
-checks passing, record among them with its 17 items within 2% of the
-``runs/signoff.csv`` that rel-5 wrote, and frozen, antenna, rebuilt,
-levels and faults not applicable.
+``signoff run signoff/tanaro_cls.toml --release -j 4`` ran on rel-6's
+hand-off in rel-6's clone after the sign-off of the release run, from
+03:33 to 04:11, beside rel-6's own checks. Its verdict is SIGNOFF PASS,
+with 29 checks passing, record among them with its 17 items within 2%
+of the ``runs/signoff.csv`` that rel-6 wrote, and frozen, antenna,
+rebuilt, levels and faults not applicable. On rel-5's hand-off it had
+given SIGNOFF FAIL on clocks and electrical.
 
-``make -f signoff/checks.mk own-checks-bad`` ran on rel-5's hand-off
-after the release run, with the checks of b66e292 (17 min). Each check
-failed on its bad input, and for its own reason:
+``make -f signoff/checks.mk own-checks-bad`` ran on rel-6's hand-off
+after its sign-off, in a fresh clone of d237bf9 (04:07 to 04:32). Each
+check failed on its bad input, and for its own reason, as it had on
+rel-5's hand-off with the checks of b66e292:
 
 ==============  ==============================================================
 Check           Line that shows the reason
@@ -392,7 +527,8 @@ check-layers    ``layers_above`` (1 above M7, 0 on reserved tracks) and
 track-use       1 M7 power shape on reserved M7 tracks
 vt-mix          SLVT 99.99% of cells, limit 25%
 utilization     die aspect 1.0000, target 1.20 within 1%
-clock-report    12,320 core_clk pins over a 5 ps limit at func TT
+clock-report    12,350 core_clk pins over a 5 ps limit at func TT (12,320
+                on rel-5's)
 ir-record       VDD drops 5.61% at TT with every load doubled, unbridged,
                 limit 3%
 xcheck          200 checks found an unknown control output
@@ -403,33 +539,34 @@ check-sdc       129 figures differ from the committed constraints
 ==============  ==============================================================
 
 CI (``.ci/run``, which calls ``make ci``) passed in a fresh clone of
-b74f12b with an empty environment in 517 s, and again in a fresh clone
-of 898efb1, which holds this record's runs and the second ECO round of
-eco-27, in 558 s.
+b74f12b with an empty environment in 517 s, in a fresh clone of
+898efb1, which holds the second ECO round of eco-27, in 558 s, and in a
+fresh clone of d237bf9, the commit of rel-6, in 584 s.
 
 9. Before and after
 ===================
 
-The figures below set rel-3 (release 1.1) against rel-5, section by
-section.
+The figures below set rel-3 (release 1.1) against rel-6 (release 1.2),
+section by section. Where rel-5 differs, its figure is given in the
+text of the section named.
 
 ==========================================  ============================  ============================
-Figure                                      rel-3 (release 1.1)           rel-5
+Figure                                      rel-3 (release 1.1)           rel-6 (release 1.2)
 ==========================================  ============================  ============================
-sign-off verdict                            PASS, nothing pending         FAIL: clocks (port skew) and
-                                                                          electrical (one pin's slew)
-own checks                                  11 of 11 pass                 11 of 11 pass            
+sign-off verdict                            PASS, nothing pending         PASS, congestion pending as
+                                                                          an own target
+own checks                                  11 of 11 pass                 11 of 11 pass
 **1. Hold-cell recovery**
 hold cells on the worst loop                2 HB4xp67 (216 ps at SS)      none
 hold cells at the tree, scan / other        757 / 1,089 (188.3 um2)       768 / 1,734 (254.9 um2)
-hold cells in the hand-off                  2,853 (291.1 um2)             3,340 (340.1 um2)
+hold cells in the hand-off                  2,853 (291.1 um2)             3,421 (348.4 um2)
 hold cells stepped down                     no such step                  9 / 26 / 6 / 3 at the tree,
                                                                           global route, ECO 1, ECO 2
 **2. Setup margin**
-setup, func SS, sign-off                    +10.5 ps (+2.5 ps with the    +40.0 ps (target +25)
+setup, func SS, sign-off                    +10.5 ps (+2.5 ps with the    +51.7 ps (target +25)
                                             flow's extraction)
-worst node-fetch loop, OpenROAD             +2.5 ps                       +40.0 ps (target +50)
-loops at +50 ps or more                     11 of 12                      11 of 12
+worst node-fetch loop, OpenROAD             +2.5 ps                       +60.5 ps (target +50)
+loops at +50 ps or more                     11 of 12                      12 of 12
 hold, worst mode and corner                 +6.8 ps (FF)                  +6.6 ps (FF)
 **3. IR drop**
 own record, unbridged, TT                   3.01% VDD, 3.04% VSS (ir-6)   2.80% VDD, 2.87% VSS
@@ -444,41 +581,38 @@ clock wire on them, root nets left out      73.0 um on 18 nets            24.5 u
 core_clk entry, south edge                  x 141.2 to 149.2 um           x 97.8 to 105.8 um
 detailed route                              0 violations                  0 violations
 **5. Correlation**
-sign-off wire capacitance                   111.6 pF (kit's rules)        114.3 pF (stack's rules,
+sign-off wire capacitance                   111.6 pF (kit's rules)        114.2 pF (stack's rules,
                                                                           as the flow)
-sign-off setup against the flow's           +8.0 ps apart                 equal (+40.0 ps)
+sign-off setup against the flow's           +8.0 ps apart                 equal (+51.7 ps)
 **Design as a whole**
-cells without taps and fill                 40,707 (50,685 with taps)     41,271 (52,359 with taps)
-wire                                        637,059 um                    635,857 um
+cells without taps and fill                 40,707 (50,685 with taps)     41,371 (52,459 with taps)
+wire                                        637,059 um                    635,907 um
 power at TT                                 127.9 mW                      127.9 mW
 register clock-pin slew, TT                 40.7 ps                       48.8 ps
-port-register skew, func SS                 34.0 ps                       58.0 ps (limit 55.6)
-worst slew                                  284.4 ps (FF)                 333.8 ps (SS, limit 320)
-Vt mix                                      SLVT 0.01%, RVT 7.01%         SLVT 0.00%, RVT 8.0%
+port-register skew, func SS                 34.0 ps                       28.9 ps (limit 55.6)
+worst slew                                  284.4 ps (FF)                 289.9 ps (SS, limit 320)
+Vt mix                                      SLVT 0.01%, RVT 7.01%         SLVT 0.00%, RVT 8.20%
 DRC, LVS                                    pass                          pass
 ==========================================  ============================  ============================
 
 10. Not checked, and open
 =========================
 
-- The sign-off fails on two items (section 7), which stand in the
-  pending list. The second ECO round's fix ran on a copy of rel-5's
-  first round only, after the release run (eco-27). It closed the port
-  skew and the slew at ``place7630/A``, and left a new slew miss of
-  329.4 ps at ``_35680_/A`` behind its own hold repair. A release run
-  with a fixed round is still to be made.
 - Global-route overflow is 2,171 against fewer than 200 after three
-  attempts (section 4), and one node-fetch loop has +40.0 ps against
-  +50 (section 2). Both stand in the pending list as the project's own
-  rows. The detailed route is clean.
+  attempts (section 4). It stands in the pending list as the project's
+  own row. The detailed route is clean.
 - The static drop at SS, 0.63 V, is over 3% on both rails (section 3).
   The limit is judged at TT.
+- The tree stage's clock-slew pass strings repeaters on one trunk
+  branch of the new floorplan's tree, and the hold repair pays for it
+  with about 600 more hold cells than the tree needs (section 1). It is
+  not changed in 1.2.
 - The second ECO round finds nets that the incremental global route
   has sent around a macro row, but rerouting gives them the same path
-  (section 6). Such a net would leave setup failing.
-- The hold cells grew with the new tree: 3,340 in the hand-off against
-  2,853 in rel-3 (section 1). The recovery pass stepped down 42 cells
-  in all, and the loop registers are not clustered into one leaf.
+  (section 6). Such a net would leave setup failing. rel-6 had none.
+- The slew guard of the second round (section 7) scales a rerouted
+  net's extracted slew by the 1.35 that eco-27 showed. A larger rise
+  would pass the round and show only in the sign-off.
 - ``signoff run --release`` and the own checks' bad inputs ran after the
   release run, not within it (section 8). The three-engine bench
   runs were not run again; the RTL and bench are 1.1's.

@@ -114,6 +114,9 @@ eco-25   b66e292   ECO           +40.0     0       +6.6   -         41,271  0   
 rel-5    b66e292   sign-off      +40.0     0       +6.6   -         41,271  0      Release 1.2
 eco-26   b66e292+  ECO           +40.0     0       +5.8   -         41,333  0      Release 1.2
 eco-27   d8c59d5   ECO           +40.0     0       +6.6   -         41,367  0      Release 1.2
+eco-28   7fb5f52+  ECO           +40.0     0       +6.6   -         41,367  0      Release 1.2
+eco-29   d237bf9   ECO           +51.7     0       +6.6   -         41,371  0      Release 1.2
+rel-6    d237bf9   sign-off      +51.7     0       +6.6   2,171     41,371  0      Release 1.2
 =======  ========  ============  ========  ======  =====  ========  ======  =====  =======================
 
 Cells are placed standard-cell instances without taps, fill and decap,
@@ -193,7 +196,7 @@ are the own IR record on rel-3's hand-off with unbridged SRAM pins, at
 (ir-5 stopped in the solver, ir-7 and ir-8 scale the M5 sheet
 resistance, and ir-9 to ir-12 widen the M5 straps on copies of the
 database). cong-1 to cong-5 ran the flow from the floorplan to the
-first global route with the floorplan changes named in the Release run
+first global route with the floorplan changes named in the Release runs
 of 1.2, section 4, in the working tree of 911adeb (cong-1 stopped at
 placement); grt-11 and grt-12 did the same with M5 straps of 0.696 um
 everywhere on rel-3's floorplan and with the release floorplan and grid.
@@ -208,6 +211,14 @@ overflow. rel-5 is the release run of 1.2, one ``make signoff
 THREADS=8`` in a fresh clone of b66e292 with an empty ``build/``, whose
 stages are cts-10 to eco-25. eco-26 ran its second ECO round again on
 a copy of eco-24's database with the early port registers and the slew
-repair of the Release run of 1.2, section 7 (b66e292+ is b66e292 with
+repair of the Release runs of 1.2, section 7 (b66e292+ is b66e292 with
 that change, uncommitted at the time), and eco-27 the same with the
-round of d8c59d5, which takes the SDC's mean.
+round of d8c59d5, which takes the SDC's mean. eco-28 and eco-29 ran the
+second round again on the same copy: eco-28 with the slew guard of
+d237bf9 alone (7fb5f52+ is 7fb5f52 with the guard, uncommitted at the
+time), eco-29 with the whole round of d237bf9, which adds the clock
+buffers of the loop endpoints. rel-6 is the release run of 1.2, one ``make
+signoff THREADS=8`` in a fresh clone of d237bf9 with an empty
+``build/``. Its stages up to the first ECO round gave the same
+netlists, DEF, reports and parasitics as rel-5's (cts-10 to eco-24), and
+its second round the same as eco-29, so they have no rows of their own.
