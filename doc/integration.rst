@@ -342,9 +342,9 @@ sign-off adds the specification's 1.5 mW per node SRAM and 3 mW per rule
 SRAM to each instance, 54.0 mW in all, as the ``[power]`` table of the
 sign-off configuration states. The SRAMs' 115.2 mW and the block's
 127.9 mW hold both parts. With the specification's SRAM figures alone
-the block would draw 66.6 mW, and with the Liberty views alone 73.9 mW.
+the block would draw 66.7 mW, and with the Liberty views alone 73.9 mW.
 The currents and the drop of section 6.2 rest on the full 127.9 mW. The
-standard cells draw 12.6 mW, a tenth of the total. Because the SRAM
+standard cells draw 12.7 mW, a tenth of the total. Because the SRAM
 views are typical only, every SRAM figure is an estimate.
 
 The table is written by ``doc/scripts/power_table.py`` from the

@@ -11,11 +11,13 @@ port, to chip integration as a hard block on ASAP7 with the seven-metal
 stack. It contains the RTL and its testbench, the constraints, the
 implementation and ECO scripts, the sign-off configuration, the
 documents and the hand-off views built from them. The release run,
-rel-6, is one ``make signoff`` in a fresh clone of commit d237bf9, and
-the release commit holds that commit's flow, RTL, constraints and
-sign-off configuration unchanged. Its sign-off verdict is SIGNOFF PASS, and every one of the project's own checks passes. Every figure below comes
-from rel-6 unless another run is named, and its record is the Release
-run of 1.2 in the run records.
+rel-6, is one ``make signoff`` in a fresh clone of commit d237bf9. Its
+sign-off verdict is SIGNOFF PASS, and every one of the project's own
+checks passes. The release commit holds d237bf9's flow, RTL,
+constraints and sign-off configuration unchanged, and adds the figures
+that rel-6 recorded (``runs/signoff.csv``), the run records and the
+documents. Every figure below comes from rel-6 unless another run is
+named, and its record is the Release runs of 1.2 in the run records.
 
 Release 1.2 is the block's first respin after release 1.1 (run rel-3,
 tag ``v1.1``). Function, outline, pin edges, the reserved M7 tracks and
@@ -242,8 +244,9 @@ after it are weaknesses that the checks pass over, listed plainly.
   table-write bus left rule pair 0's channel and the over-capacity
   gcells went from 531 to 164, but the rest lies on M5 and M6 over the
   macro rows. The detailed route is clean.
-- The static drop at SS, 0.63 V, is 3.46% on VDD and 3.54% on VSS with unbridged SRAM pins,
-  over 3%. The limit of 3% is judged at TT, where the drop is 2.80% on VDD and 2.87% on VSS.
+- The static drop at SS, 0.63 V, is 3.46% on VDD and 3.54% on VSS with
+  unbridged SRAM pins, over 3%. The limit of 3% is judged at TT, where
+  the drop is 2.80% on VDD and 2.87% on VSS.
 - The hand-off holds 3,421 hold cells against 2,853 in release 1.1.
   The tree stage's clock-slew pass put five repeaters in series on one
   trunk branch of the new floorplan's tree, and the hold repair padded
@@ -254,7 +257,7 @@ after it are weaknesses that the checks pass over, listed plainly.
 - The second ECO round finds nets that the incremental global route
   has sent around a macro row, but rerouting gives them the same path.
   rel-6 had none.
-- One control mutant survives; it is equivalent at the ports
+- One control mutant survives. It is equivalent at the ports
   (Tanaro-CLS Testbench).
 
 5. Not run

@@ -158,8 +158,9 @@ stage runs again only when the content of its inputs changes.
 
 ## Open items
 
-Release 1.2 is signed off, and `signoff/pending` holds one row, an own
-target of the respin that was missed:
+Release 1.2 is signed off (SIGNOFF PASS, run rel-6, commit d237bf9;
+README figures from the same run), and `signoff/pending` holds one row,
+an own target of the respin that was missed:
 
 - Congestion: first global-route overflow 2,171 against fewer than 200
   (run rel-6, as in rel-5). The table-write bus left the rule channel
@@ -170,8 +171,8 @@ target of the respin that was missed:
 
 The weaknesses below pass the checks and are listed plainly.
 
-- The static drop at SS, 0.63 V, is 3.46% on VDD and 3.54% on VSS with unbridged SRAM pins,
-  over 3%. The limit is judged at TT. Bringing SS under 3% would need
+- The static drop at SS, 0.63 V, is 3.46% on VDD and 3.54% on VSS with
+  unbridged SRAM pins, over 3%. The limit is judged at TT. Bringing SS under 3% would need
   the TT drop under 2.43%, which no M5 width of the kit's table gives
   with the signal tracks that the rule SRAMs need. A feed into the
   block's interior would, since with the bump feed the drop at TT is
