@@ -541,7 +541,9 @@ check-sdc       129 figures differ from the committed constraints
 CI (``.ci/run``, which calls ``make ci``) passed in a fresh clone of
 b74f12b with an empty environment in 517 s, in a fresh clone of
 898efb1, which holds the second ECO round of eco-27, in 558 s, and in a
-fresh clone of d237bf9, the commit of rel-6, in 584 s.
+fresh clone of d237bf9, the commit of rel-6, in 584 s. It passed again
+in a fresh clone of a0bcb44, which adds this record and rel-6's
+documents, in 690 s.
 
 9. Before and after
 ===================
