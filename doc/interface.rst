@@ -308,7 +308,7 @@ has been completed and acknowledged by the core side.
 
 A frame addressed to an instance whose core is in reset is still taken
 when the assembly register is free. Its write is carried out when the
-core leaves reset.
+core leaves reset, also when a ring reset comes in between (section 5.2).
 
 Frames addressed to one instance and started at least 48 ``ring_clk``
 cycles apart are never marked BUSY while the core is out of reset and has
@@ -327,8 +327,9 @@ master must keep these rules:
   therefore carried out in the order in which they were sent.
 - After every ring reset of an instance, it resends the last frame that
   the instance returned TAKEN, before any new frame for it. A ring reset
-  clears the frame registers, and a reset of both domains can leave a node
-  write done in some engine copies only, which the resend completes.
+  clears the frame assembly register, whose frame, when it holds one, is
+  the last one taken. Every earlier frame taken is kept and written by
+  the block (section 5.2).
 - To change a tree, software writes a new subtree at free addresses first
   and the parent node last, since updates of several nodes are not
   atomic.
@@ -340,12 +341,25 @@ A node write sets the node at the given address in every engine copy of
 the subset's tree. A rule write sets one rule slot of one bucket. A write
 takes lookup slots in the core (section 4.3). A lookup sees every node and
 every rule either as it was before a write or as it is after it, never
-mixed. A key accepted more than 64 ``ring_clk`` cycles after the status
-word of a TAKEN frame left the instance sees the new content, when no
-reset came in between and the master keeps the rules of section 3.4.
+mixed. Keys that read a word at the same step of their lookup (one tree
+level, or the bucket) see a write to it in key order. Keys that read a
+node at different tree levels can see a node write out of key order.
+A key accepted more than 64 ``ring_clk`` cycles after the edge at which
+the instance drives the status word of a TAKEN frame onto
+``ring_out_data`` sees the new content, when no reset came in between and
+the master keeps the rules of section 3.4. After a core reset, a key
+accepted more than 64 ``ring_clk`` cycles after the reset ends sees every
+frame taken before it. Where a ring reset came after such a frame was
+taken, this holds from the time the first frame after the ring reset has
+been taken (section 5.2).
 
 Table contents are undefined after power-up and are kept through both
-resets. A walk that reads a node that was never written gives an
+resets. Until both resets have been applied after power-up, the block
+can write undefined content into the tables, and it can make one more
+such write ahead of the first frame taken after them, since the request
+of the write payload register keeps its power-up value through both
+resets. These writes take lookup slots, so the tables are loaded after
+both resets. A walk that reads a node that was never written gives an
 undefined result for that key, so software loads every reachable node and
 every slot of every reachable bucket (an unused slot with its valid bit
 0) before it sends keys.
@@ -437,10 +451,14 @@ running. A ring reset:
   after the reset (below);
 - drops the words that arrive meanwhile, which are neither forwarded nor
   decoded;
-- clears the frame assembly and write payload registers, so frames that
-  were taken and not yet handed to the core are lost (section 3.4). The
-  first frame addressed to the instance after the reset is therefore
-  taken;
+- clears the frame assembly register. A frame held there is the last
+  one taken, which the master resends (section 3.4). The first frame
+  addressed to the instance after the reset is therefore taken;
+- keeps the frame in the write payload register, if its write has not
+  been acknowledged by the core side. Its request is withdrawn during
+  the reset and raised again once the first frame after the reset has
+  been taken, and the core side then writes it in full, ahead of that
+  frame;
 - leaves the core, the tables and any write that the core side had
   already copied, which completes.
 
@@ -454,9 +472,11 @@ joined to the end of a later one.
 
 Both resets together act as each alone. The resets may start and end in
 any order and at any time, including every cycle of a table write's
-passage between the clocks. A write cut short in the core by a reset of
-both domains can be left done in some engine copies, which the master's
-resend (section 3.4) completes.
+passage between the clocks. A write cut short in the core is held in the
+write payload register and written again in full, in every engine copy,
+once the core has left reset and, after a ring reset, the first frame
+after it has been taken. Every frame returned TAKEN is therefore written
+in every engine copy when the master keeps the rules of section 3.4.
 
 6. Scan
 =======

@@ -194,7 +194,8 @@ module tcls_ring_node (
     // ------------------------------------------------------------------
 
     logic ack_synced;
-    logic payload_loaded;
+    logic payload_pending;
+    logic request_armed;
     logic payload_clk;
 
     tcls_bit_sync u_ack_sync (
@@ -204,7 +205,7 @@ module tcls_ring_node (
         .q     (ack_synced)
     );
 
-    assign move = assembly_full & !wr_req & !ack_synced & !payload_loaded;
+    assign move = assembly_full & !payload_pending & !ack_synced;
 
     // The payload has no reset. A core that still sees the request after
     // a ring reset copies it intact, and the next move is many cycles away.
@@ -222,19 +223,36 @@ module tcls_ring_node (
         wr_data   <= assembly_data;
     end
 
+    // A frame in the payload register stays pending until the core has
+    // acknowledged its write. A ring reset keeps it: the master resends
+    // only the last frame taken, which can be a later one held in the
+    // assembly register. Its power-up value is therefore undefined.
+    always_ff @(posedge ring_clk) begin
+        if (move) begin
+            payload_pending <= 1'b1;
+        end else if (ack_synced) begin
+            payload_pending <= 1'b0;
+        end
+    end
+
+    // After a ring reset the request waits until a frame has been taken,
+    // so that the undefined power-up value of payload_pending raises no
+    // request while the ring is idle. The master's resend is taken first.
+    always_ff @(posedge ring_clk) begin
+        if (!ring_rst_sync_n) begin
+            request_armed <= 1'b0;
+        end else if (assembly_word && status_word) begin
+            request_armed <= 1'b1;
+        end
+    end
+
     // The request rises one cycle after the payload, which gives the
     // payload a whole ring cycle to settle at the core copy register.
     always_ff @(posedge ring_clk) begin
         if (!ring_rst_sync_n) begin
-            payload_loaded <= 1'b0;
-            wr_req         <= 1'b0;
+            wr_req <= 1'b0;
         end else begin
-            payload_loaded <= move;
-            if (payload_loaded) begin
-                wr_req <= 1'b1;
-            end else if (ack_synced) begin
-                wr_req <= 1'b0;
-            end
+            wr_req <= payload_pending & request_armed & !ack_synced;
         end
     end
 
