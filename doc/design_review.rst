@@ -148,8 +148,14 @@ before the affected RTL was written.
        engine copies only, by a ring reset or by both resets.
      - serious
      - The ring master resends the last frame that an instance returned
-       TAKEN after every ring reset of that instance.
-     - bench run ``test=write_reset`` (both resets in each cycle)
+       TAKEN after every ring reset of that instance. A ring reset keeps
+       a frame in the write payload register whose write has not been
+       acknowledged, since the resend brings back only the last frame
+       taken, which can be a later one in the assembly register. The
+       kept frame is written in full once the core is out of reset and a
+       frame has been taken after the ring reset.
+     - bench run ``test=write_reset`` (both resets in each cycle, and
+       two frames taken during a core reset ahead of a ring reset)
    * - S3
      - A single resent frame overtook a later write to the same node and
        restored stale data.

@@ -158,24 +158,34 @@ Reset         Minimum length               Effect when asserted alone           
 ============  ===========================  ===============================================  ===============================================
 core_rst_n    4 core_clk cycles, with      keys accepted and not yet returned are           the reset ends on the second rising edge at
               core_clk running             discarded; ``key_ready`` and ``res_valid`` are   which ``core_rst_n`` is high, and ``key_ready``
-                                           low after the third rising edge at which         can rise from the edge after that; the first
-                                           ``core_rst_n`` is low; the tables and the ring   result offered is that of the first key
-                                           are left as they are, and a table write that     accepted after the reset
-                                           the core had copied is done again after it
-ring_rst_n    4 ring_clk cycles, with      ``ring_out_valid`` is low after the third        the instance forwards and decodes again from
-              ring_clk running             rising edge at which ``ring_rst_n`` is low;      the first word with ``sof`` after the reset;
-                                           words that arrive are dropped; the frame         the first frame addressed to it is taken, and
-                                           assembly and write payload registers are         the master must resend the last frame that
-                                           cleared; the core, the tables and a write the    returned TAKEN before any new one
-                                           core had copied are left as they are
+                                           low after the second rising edge at which        can rise from the edge after that; the first
+                                           ``core_rst_n`` is low, so a transfer can         result offered is that of the first key
+                                           complete only at the first two of those edges;   accepted after the reset
+                                           the tables and the ring are left as they are,
+                                           and a table write that the core had copied is
+                                           done again after it
+ring_rst_n    4 ring_clk cycles, with      ``ring_out_valid`` is low after the third        the reset ends on the second rising edge at
+              ring_clk running             rising edge at which ``ring_rst_n`` is low;      which ``ring_rst_n`` is high; the instance
+                                           words that arrive later are dropped; the frame   forwards and decodes again from the first word
+                                           assembly register is cleared; a frame in the     with ``sof`` after the reset; the first frame
+                                           write payload register that is not yet written   addressed to it is taken, and the master must
+                                           is kept and written once a frame has been        resend the last frame that returned TAKEN
+                                           taken after the reset; the core, the tables      before any new one
+                                           and a write the core had copied are left as
+                                           they are
 ============  ===========================  ===============================================  ===============================================
 
 A transfer can still complete at the first two rising edges after a
 reset input falls, and the Tanaro-CLS Interface Specification, section
 5, gives the outcome in each case. Frames addressed to an instance whose
 core is in reset are still taken while the frame assembly register is
-free, and written when the core leaves reset. Table contents are kept
-through both resets and are undefined after power-up.
+free, and written when the core leaves reset. Every frame that returned
+TAKEN is written in every engine copy, whatever the order and timing of
+the resets, as long as the master keeps its rules (section 4.3). Table
+contents are kept through both resets and are undefined after power-up.
+The block can write undefined content until both resets have been
+applied after power-up, and once more ahead of the first frame taken
+after them, so the tables are loaded after both resets.
 
 4. Table load ring
 ==================
@@ -222,8 +232,8 @@ Specification, section 3.4. In short:
 Frames addressed to one instance and started at least 48 ``ring_clk``
 cycles apart are never returned BUSY while that instance's core has
 been out of reset for at least 48 cycles. A key accepted more than 64
-``ring_clk`` cycles after a TAKEN status word left the instance sees the
-new table content.
+``ring_clk`` cycles after the instance drives a TAKEN status word onto
+``ring_out_data`` sees the new table content.
 
 4.4 Timing between neighbours
 -----------------------------

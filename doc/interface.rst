@@ -79,7 +79,8 @@ are high. ``key_ready`` depends only on the block's state, never on
 and ``res_data`` stays unchanged, until the transfer takes place.
 ``res_data`` is 0 while ``res_valid`` is low. The ring has no
 back-pressure: a word is present at every ``ring_clk`` edge at which
-``ring_in_valid`` is high. ``ring_out_sof`` and ``ring_out_data`` are 0
+``ring_in_valid`` is high. ``ring_in_sof`` and ``ring_in_data`` are
+ignored while ``ring_in_valid`` is low. ``ring_out_sof`` and ``ring_out_data`` are 0
 while ``ring_out_valid`` is low, and ``scan_out`` is 0 in operation.
 
 2. Data formats
@@ -387,14 +388,16 @@ While ``res_ready`` is high, the result of every key is offered exactly
 of the key transfer to the edge of the result transfer. The latency does
 not depend on the table contents, on the engine count, or on other
 traffic. Back-pressure on the result adds the cycles for which the result
-waits. The limit for the block is 24 cycles.
+waits. A result that waits behind a stalled one is offered from the cycle
+after that one's transfer. The limit for the block is 24 cycles.
 
 4.3 Table-write slots
 ---------------------
 
 A pending table write claims the next slots it needs ahead of any key, so
 writes are never starved. A node write claims one whole round of four
-slots. A rule write claims one slot. No lookup already accepted is
+slots. A rule write claims the next slot, which with three engines can
+be the idle one. No lookup already accepted is
 stalled by a write.
 
 4.4 Where requests meet
@@ -429,9 +432,9 @@ A core reset:
 
 - discards every key accepted before it and not yet returned; their
   results are never offered;
-- holds ``key_ready`` and ``res_valid`` low after the third rising edge
+- holds ``key_ready`` and ``res_valid`` low after the second rising edge
   of ``core_clk`` at which ``core_rst_n`` is low, until the reset has
-  ended, so no transfer completes at a later edge;
+  ended, so a transfer can complete only at the first two of those edges;
 - leaves the tables and the ring as they are. A table write that the core
   side was carrying out is carried out again from its start after the
   reset, since its acknowledge had not been given.
@@ -448,7 +451,8 @@ running. A ring reset:
 
 - holds ``ring_out_valid`` low after the third rising edge of
   ``ring_clk`` at which ``ring_rst_n`` is low, until the next frame start
-  after the reset (below);
+  after the reset (below). Words that arrive at the first two of those
+  edges are still forwarded and decoded;
 - drops the words that arrive meanwhile, which are neither forwarded nor
   decoded;
 - clears the frame assembly register. A frame held there is the last
@@ -462,6 +466,7 @@ running. A ring reset:
 - leaves the core, the tables and any write that the core side had
   already copied, which completes.
 
+The reset ends on the second rising edge at which ``ring_rst_n`` is high.
 After a ring reset the instance neither forwards nor decodes any word
 until a word with ``sof`` high arrives. That word and the frame behind it
 are handled normally. This keeps a frame cut by the reset from being
@@ -488,4 +493,5 @@ chain 15 the ``ring_clk`` flip-flops. The four reset synchronizer
 flip-flops are not on a chain. The kit's scan flip-flop has an inverting
 output, so a chain can invert its data; the chain lengths and the
 inversion of each chain are given with the netlist. ``scan_en`` must be
-low in operation, and ``scan_out`` carries no function then.
+low in operation, and ``scan_out`` carries no function then. A shift
+leaves the tables undefined, so both resets and a table load follow it.

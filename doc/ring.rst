@@ -20,15 +20,15 @@ the two units meet them.
 
 The ring node runs on ``ring_clk`` and the write port on ``core_clk``.
 The state registers have a synchronous reset from their own domain's
-reset synchronizer (``tcls_reset_sync``). The data registers, and the
-fields that are read only while a reset register qualifies them, have
-none. A taken frame passes through three registers on its way to the
+reset synchronizer (``tcls_reset_sync``), except ``payload_pending``,
+which a ring reset must keep. The data registers, and the fields that
+are read only while a reset register qualifies them, have none. A taken frame passes through three registers on its way to the
 SRAMs: the frame assembly register, the write payload register and the
 core copy register. The two clocks meet only in the four-phase handshake
 of ``wr_req`` and ``wr_ack``, each through a ``tcls_bit_sync`` two-flop
-synchronizer. The payload is held while ``wr_req`` is high, and the core
-copies it with a clock gate whose enable follows from the synchronized
-request.
+synchronizer. The payload is held until its write has been acknowledged, and the
+core copies it with a clock gate whose enable follows from the
+synchronized request.
 
 The registers of the two units are listed below.
 
@@ -44,7 +44,9 @@ Register                                   Domain  Bits  Reset  Loaded
 ``assembly_data``                          ring    256   none   at each data word of a taken frame (clock gate)
 ``assembly_full``                          ring    1     0      at the status word of a taken frame
 payload, ``wr_kind`` to ``wr_data``        ring    267   none   at a move (clock gate)
-``payload_loaded``, ``wr_req``             ring    2     0      every cycle
+``payload_pending``                        ring    1     none   at a move and at the acknowledge
+``request_armed``                          ring    1     0      at the status word of a taken frame
+``wr_req``                                 ring    1     0      every cycle
 ack synchronizer                           ring    2     0      every cycle
 request synchronizer                       core    2     0      every cycle
 copy, ``tw_kind`` to ``tw_data``           core    267   none   at a copy (clock gate)
@@ -63,8 +65,8 @@ ignored by dispatch.
 2.1 Forwarding
 --------------
 
-A word is accepted when ``ring_in_valid`` is high and the node is
-aligned, or when the word itself has sof high. Every accepted word
+A word is accepted when ``ring_in_valid`` is high and either the node
+is aligned or the word has sof high. Every accepted word
 reaches the output register one cycle later with ``valid`` and ``sof``
 unchanged. A header (a word with sof) leaves with its hop count
 decremented modulo 64, and the status word of a frame addressed here
@@ -112,8 +114,19 @@ frame busy, rejected   ``frame_active``, BUSY or REJECTED   its status word, or 
 
 Independently, the assembly register is free, filling (frame taken) or
 full. A full assembly register moves to the payload register when the
-handshake is idle, that is when ``wr_req``, the synchronized
-acknowledge and ``payload_loaded`` are all low.
+handshake is idle, that is when ``payload_pending`` and the synchronized
+acknowledge are both low.
+
+``payload_pending`` is set at the move and cleared when the synchronized
+acknowledge is seen. It has no reset, because the frame in the payload
+register can be an earlier one than the last frame taken, which is all
+that the master resends after a ring reset. ``wr_req`` follows
+``payload_pending`` one cycle later, but only while ``request_armed`` is
+set. A ring reset clears ``request_armed``, and the status word of the
+next taken frame sets it again, so the undefined power-up value of
+``payload_pending`` raises no request while the ring is idle after the
+resets. If that value is 1, the first frame taken after the resets is
+preceded by one write of the payload register's undefined content.
 
 3. Table write handshake
 ========================
@@ -150,13 +163,14 @@ No.    Phase         Action
 =====  ============  ======================================================================
 0      idle          ``wr_req`` and ``wr_ack`` are low, and a full assembly register moves
                      on
-1      loaded        the payload register is loaded, and ``wr_req`` rises at the next ring
-                     edge
+1      loaded        the payload register is loaded and ``payload_pending`` set, and
+                     ``wr_req`` rises at the next ring edge
 2      request       ``wr_req`` is high and passes the core synchronizer
 3      write         the core has copied the payload and holds ``tw_valid`` until
                      ``tw_accept``, then waits for ``tw_done``
 4      acknowledge   ``wr_ack`` is high and passes the ring synchronizer
-5      release       the ring has seen ``wr_ack`` and lowered ``wr_req``
+5      release       the ring has seen ``wr_ack`` and lowered ``payload_pending`` and
+                     ``wr_req``
 6      return        the core has seen ``wr_req`` low and lowered ``wr_ack``, which passes
                      the ring synchronizer
 =====  ============  ======================================================================
@@ -176,7 +190,9 @@ cases: a ring reset in phase 2 or 3, and a core reset in phase 4 after
 the ring had already seen the acknowledge, when the core copies the same
 request once more before it sees the request fall. In both cases the
 write still completes, no acknowledge is given, and the core returns to
-idle and copies the next request afresh. Without this rule the late
+idle and copies the next request afresh. After a ring reset that request
+can be the same frame, kept by ``payload_pending``, which is then written
+once more with an acknowledge. Without this rule the late
 acknowledge of the repeated write could answer the ring's next request,
 and that write would be lost.
 
@@ -209,52 +225,61 @@ these two units needs.
 ==============  =========  ===========  ==============================================================
 Reset           Interface  These units  Reason
 ==============  =========  ===========  ==============================================================
-``ring_rst_n``  4          2            One low sample clears every ring register. ``wr_req`` then
-                                        stays low for at least 9 ring cycles (the reset, a new frame,
-                                        the move and loaded cycles), far longer than the 3 core cycles
-                                        that the core needs to see it fall.
+``ring_rst_n``  4          2            One low sample clears every ring register but
+                                        ``payload_pending``. ``wr_req`` then stays low until a new frame
+                                        has been taken, at least 9 ring cycles with the reset, far longer
+                                        than the 3 core cycles that the core needs to see it fall.
 ``core_rst_n``  4          2            One low sample clears every core register. The ring needs no
                                         minimum, because it treats an acknowledge low pulse that it
                                         misses like one that it sees.
 ==============  =========  ===========  ==============================================================
 
 After a ring reset the ack synchronizer starts at 0 while ``wr_ack`` may
-still be high. The first move waits for a whole frame after the reset,
-at least 7 ring cycles, by which time the synchronizer shows the real
-acknowledge.
+still be high. The first move, and the request of a kept frame, wait for
+a whole frame after the reset, at least 7 ring cycles, by which time the
+synchronizer shows the real acknowledge. An acknowledge seen then
+belongs to the kept frame, whose write it completes.
 
 4.2 Reset in each phase
 -----------------------
 
 The outcome of a reset of either domain alone, and of both, in each
-phase of section 3.2 is given below. A frame counted as lost is one
-that the ring master resends after the ring reset (Tanaro-CLS Interface
-Specification, section 3.4). Every repeated write is idempotent.
+phase of section 3.2 is given below. A frame counted as lost is the last
+frame taken, which the ring master resends after the ring reset
+(Tanaro-CLS Interface Specification, section 3.4). A kept frame stays in
+the payload register with ``payload_pending`` set, and its request rises
+again once a frame has been taken after the ring reset. Every repeated
+write is idempotent.
 
 =====  ==================================  ======================================  ====================================
 Phase  Ring reset alone                    Core reset alone                        Both resets
 =====  ==================================  ======================================  ====================================
 0      a frame in the assembly register    nothing, and frames are still taken     as a ring reset alone
        is lost
-1      the loaded frame is lost and no     nothing, and the request rises and is   the loaded frame is lost
-       request is raised                   copied after the reset
-2      ``wr_req`` falls and the frame is   the request synchronizer is cleared,    the frame is lost. A core that
-       lost. A core that already saw the   and the request is copied after the     copied it writes it without
-       request copies the intact payload   reset                                   acknowledge.
-       and writes it without acknowledge.
+1      the loaded frame is kept            nothing, and the request rises and is   the loaded frame is kept and
+                                           copied after the reset                  written after both resets
+2      ``wr_req`` falls and the frame is   the request synchronizer is cleared,    the frame is kept and written after
+       kept. A core that already saw the   and the request is copied after the     both resets. A core that copied it
+       request copies the intact payload   reset                                   first writes it without
+       and writes it without acknowledge.                                          acknowledge.
 3      ``wr_req`` falls and the frame is   the write is abandoned, possibly done   the write may be left done in some
-       lost. The copied write completes    in some engine copies only, and is      engine copies only, and the master's
-       without acknowledge.                done again from its start after the     resend completes it
-                                           reset
-4      the write is complete, and          ``wr_ack`` falls. If the ring had not   the write is complete. One repeat
-       ``wr_ack`` falls when the core      seen it, the write is repeated and      may be written without acknowledge
-       sees ``wr_req`` low                 acknowledged. If it had, one repeat is  before both sides return to idle.
-                                           written without acknowledge (3.3).
+       kept. The copied write completes    in some engine copies only, and is      engine copies only, and the kept
+       without acknowledge.                done again from its start after the     frame is written in full after both
+                                           reset                                   resets
+4      the write is complete, and          ``wr_ack`` falls. If the ring had not   the write is complete, and the kept
+       ``wr_ack`` falls when the core      seen it, the write is repeated and      frame is written once more after
+       sees ``wr_req`` low. The kept       acknowledged. If it had, one repeat is  both resets
+       frame is written once more.         written without acknowledge (3.3).
 5      nothing further, and ``wr_ack``     ``wr_ack`` falls at once                both sides return to idle
        falls when the core sees
        ``wr_req`` low
 6      nothing further                     nothing further                         both sides return to idle
 =====  ==================================  ======================================  ====================================
+
+A frame in the assembly register at a ring reset is lost in every
+phase, and is the last frame taken. Every earlier frame taken is in the
+payload register or already written, so no frame returned TAKEN is lost
+when the master keeps section 3.4.
 
 5. Frame spacing
 ================
@@ -310,8 +335,14 @@ W (core)       Node (ring)      Rule (ring)
 
 A core reset holds the handshake in phase 2, so the payload and
 assembly registers fill and frames that arrive during it are refused
-from the third one on. After
-the core reset ends, the payload is written and the assembly register
-moves on within one loop H, and frames started after that are taken
-again at the spacing above. A frame that starts within H ring cycles of
-the end of a core reset can therefore still be refused.
+from the third one on. After the core reset ends, the payload is written
+and the assembly register moves on within one loop H, and frames started
+after that are taken again at the spacing above. A frame that starts
+within H ring cycles of the end of a core reset can therefore still be
+refused.
+
+After a ring reset that kept a frame, its request waits for the next
+frame taken, the master's resend. That frame moves on once the kept
+frame has been written, within one loop H of its status word while the
+core is out of reset, so the frame after it is refused only if it
+starts within H ring cycles of that status word.

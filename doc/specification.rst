@@ -97,16 +97,18 @@ table write port       core half of the four-phase write handshake
 clocks. The only crossings are the two reset synchronizers and the table
 write handshake. The handshake is four-phase, with request and
 acknowledge as levels through two-flop synchronizers and the payload held
-in the ring domain while the request is high. The core copies the
+in the ring domain until its write is acknowledged. The core copies the
 payload when it first sees the request. The copy's enable follows from
 the synchronized request, and the payload has been stable for at least
 two core cycles by then.
 
 Each reset input passes through a plain two-flop synchronizer in its own
 domain, so the reset is asserted and released on that domain's clock
-edges. Every functional flip-flop has a synchronous reset from the
-synchronizer output, and the same output gates ``key_ready`` and
-``res_valid`` (core) and the ring output (ring). The asynchronous clear
+edges. Every functional flip-flop with a reset takes it synchronously
+from the synchronizer output, and the same output gates ``key_ready`` and
+``res_valid`` (core) and the ring output (ring). The ring node's
+pending-write flag is the one control register without a reset, since a
+ring reset must keep it (Tanaro-CLS Table Load Ring Design, section 2.3). The asynchronous clear
 flip-flop of the kit was not used, because its clear would drop the
 reset in mid-cycle and let the SRAM pin registers load a mixture of
 cleared and uncleared bits. The cost is that a transfer can still
