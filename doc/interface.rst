@@ -351,8 +351,9 @@ the instance drives the status word of a TAKEN frame onto
 the master keeps the rules of section 3.4. After a core reset, a key
 accepted more than 64 ``ring_clk`` cycles after the reset ends sees every
 frame taken before it. Where a ring reset came after such a frame was
-taken, this holds from the time the first frame after the ring reset has
-been taken (section 5.2).
+taken, the 64 cycles count from the later of the end of the core reset
+and the edge at which the instance drives the status word of the first
+frame taken after the ring reset (section 5.2).
 
 Table contents are undefined after power-up and are kept through both
 resets. Until both resets have been applied after power-up, the block

@@ -64,11 +64,14 @@ every key passes every context of every engine.
 
 The bench keeps the table contents that it has written and gives them
 to the model after every change. The expected result of a key is fixed
-when the key is accepted. A key accepted more than 64 ``ring_clk``
-cycles after the status word of the last TAKEN frame left the instance,
-and after the end of the last reset, must give the result of the new
-contents. A key accepted earlier may give the result of the contents
-before or after the change (section 3.5). Tests keep such windows to
+when the key is accepted. A key must give the result of the new
+contents when it is accepted more than 64 ``ring_clk`` cycles after the
+edge at which the instance drives the status word of the last TAKEN
+frame, and more than 64 cycles after the end of the last core reset.
+After a ring reset this holds only once the frame that the master
+resends has returned TAKEN. A key accepted earlier may give the result
+of the contents before or after the change (section 3.5). Tests keep
+such windows to
 changes for which both answers are known: same-content rewrites, writes
 to addresses that no walk reaches, new actions for a rule, and the switch
 of one parent node.
@@ -92,7 +95,7 @@ is sent at the edge on which the reset ends, and must be dropped.
 2.1 Core side
 -------------
 
-The core outputs are judged from the first cycle after the third
+The core outputs are judged from the first cycle after the second
 ``core_clk`` edge of the first core reset, since their state before that
 is undefined. From then on the rules below hold in every cycle.
 
@@ -108,9 +111,9 @@ no result is offered with no key waiting                                 2.2
 the first offer of a result is at edge ``max(k + 22, t + 1)``, for the   4.2
 key accepted at edge ``k`` and the previous result taken at edge ``t``
 no key is accepted while 32 results wait                                 4.1
-no transfer after the third low edge of ``core_rst_n``, until the edge   5.1
-after the second high edge
-keys accepted up to that third edge are never answered                   5.1
+no transfer after the second low edge of ``core_rst_n``, until the       5.1
+edge after the second high edge
+keys accepted up to that second edge are never answered                  5.1
 a key offered in the first cycle after a core reset is accepted within   5.1
 16 cycles
 =======================================================================  ========
@@ -144,8 +147,9 @@ second high edge is forwarded, nor any after it until a word with
 ``sof``
 ======================================================================  ========
 
-Words that arrive at the first two low edges of a ring reset may be
-forwarded or dropped. A forwarded word must still be correct.
+Words that arrive at the first two low edges of a ring reset are checked
+as at any other edge, so a status word among them must be TAKEN, BUSY or
+REJECTED.
 
 2.3 Tests
 ---------
@@ -158,7 +162,8 @@ Beyond the rules of every cycle, the tests check the points below.
 - Frames that return BUSY, frames cut short by a new ``sof``, frames of
   reserved kinds or subsets, and frames cut by a ring reset are never
   written. Each of them carries a malformed root or a rule that matches
-  every key, so a write would change many results.
+  every key, so a write would change many results. Frames of reserved
+  kinds or subsets are sent only while both frame registers are free.
 - With four engines and keys back to back, ``key_ready`` is low in
   exactly 4 cycles for each node write and 1 for each rule write. With
   three engines it is low in one cycle of every four, plus 3 for each
@@ -180,6 +185,21 @@ Beyond the rules of every cycle, the tests check the points below.
   outcome. The paths end in a leaf of an empty bucket, a fourth cut, or
   a malformed node of each kind, including a cut one bit past the end of
   every field. Ignored node bits are random.
+- Frames returned TAKEN across both resets are written in every engine
+  copy. For this step every root is a leaf to bucket 1, and slot 0 of
+  buckets 1 and 2 holds a rule that matches every key at priority 10
+  (rules 1 and 2 in subset 0), with the other slots invalid. Frame A
+  moves the root of subset 0 to bucket 2. Frame B, a rule write with the
+  valid bit 0 to an unused slot, is sent 32 ring cycles after A's status
+  and is taken during the core reset. A ring reset 150 ring cycles after
+  A's status clears B, which the master resends as the reset ends. Twelve
+  keys in consecutive slots must then all give rule 2. In the first pass
+  the core reset starts before A and lasts 6,000 cycles, and the keys
+  follow 200 ring cycles after its release. The second pass sends them as
+  soon as section 3.5 allows. The core reset is then shortened to 1,500
+  cycles and started ``k`` core cycles after A's status word arrives, for
+  every ``k`` from -4 to 26, with the keys 200 ring cycles after its
+  release.
 
 3. Runs
 =======
@@ -264,7 +284,8 @@ covers. Every run is also given ``+period_ns=1.111``.
    * - ``+test=write_reset +seed=12 +reset=both``
      - update_a, update_b
      - as run 4, with both resets started together in every fifth core
-       cycle from 50 to 440 after the header
+       cycle from 50 to 440 after the header, then frames returned TAKEN
+       across a core reset and a ring reset (section 2.3)
      - S2
 
 The parent switch of update_b is its last node write. The bench takes
@@ -303,34 +324,37 @@ build host. The runs of ``design.json`` gave the results below.
 =========================================  ==========  ======  =======
 Run                                        Simulated   Wall    Verdict
 =========================================  ==========  ======  =======
-``test=random,seed=1``                     197 us      1.0 s   pass
-``test=writes,seed=2``                     45 us       0.3 s   pass
-``test=frames,seed=3``                     88 us       0.5 s   pass
-``test=write_reset,seed=4,reset=core``     186 us      1.1 s   pass
-``test=priority,seed=5``                   72 us       0.4 s   pass
-``test=resets,seed=6``                     50 us       0.3 s   pass
-``test=deep,seed=7``                       210 us      1.2 s   pass
-``test=workload,seed=8``                   28 us       0.2 s   pass
-``test=full,seed=9``                       76 us       0.4 s   pass
-``test=random,seed=10``                    196 us      1.1 s   pass
-``test=write_reset,seed=11,reset=ring``    75 us       0.5 s   pass
-``test=write_reset,seed=12,reset=both``    111 us      0.6 s   pass
+``test=random,seed=1``                     244 us      1.2 s   pass
+``test=writes,seed=2``                     66 us       0.4 s   pass
+``test=frames,seed=3``                     112 us      0.6 s   pass
+``test=write_reset,seed=4,reset=core``     185 us      0.9 s   pass
+``test=priority,seed=5``                   72 us       0.3 s   pass
+``test=resets,seed=6``                     72 us       0.3 s   pass
+``test=deep,seed=7``                       210 us      1.0 s   pass
+``test=workload,seed=8``                   46 us       0.2 s   pass
+``test=full,seed=9``                       95 us       0.4 s   pass
+``test=random,seed=10``                    247 us      1.2 s   pass
+``test=write_reset,seed=11,reset=ring``    75 us       0.4 s   pass
+``test=write_reset,seed=12,reset=both``    275 us      1.2 s   pass
 =========================================  ==========  ======  =======
 
-The twelve runs take about 8 s together, and 13 s in the sign-off's own
-build. Each run also passed with five further seeds, and with every
-flip-flop, memory word and bench variable started from random values
-(Verilator ``--x-initial unique`` with ``+verilator+rand+reset+2``), as
-the gate-level runs of the sign-off start.
+The twelve runs take about 8 s together. The frames taken across both
+resets add 164 us and 0.5 s to the last run. Each run also passed with
+five further seeds, and with every flip-flop, memory word and bench
+variable started from random values (Verilator ``--x-initial unique``
+with ``+verilator+rand+reset+2``, three seeds) and from all ones
+(``+verilator+rand+reset+1``), as the gate-level runs of the sign-off
+start.
 
 With three engines per subset (section 7) the runs below passed.
 
 =========================================  ==========  ======  =======
 Run                                        Simulated   Wall    Verdict
 =========================================  ==========  ======  =======
-``test=writes,seed=2``                     46 us       0.4 s   pass
-``test=write_reset,seed=4,reset=core``     191 us      1.2 s   pass
-``test=workload,seed=8``                   30 us       0.1 s   pass
+``test=writes,seed=2``                     67 us       0.3 s   pass
+``test=write_reset,seed=4,reset=core``     190 us      0.8 s   pass
+``test=write_reset,seed=12,reset=both``    277 us      1.3 s   pass
+``test=workload,seed=8``                   48 us       0.2 s   pass
 =========================================  ==========  ======  =======
 
 The sign-off's mutant check passed on the RTL in pass-1: all 30 mutants
@@ -351,28 +375,9 @@ check of pass-1.
 6. Readings of the specification
 ================================
 
-The specification leaves the points below open. The bench reads them as
+The specification leaves the point below open. The bench reads it as
 stated.
 
-- Sections 5.1 and 5.2 hold the outputs low "from the third rising
-  edge". The bench reads this as a register cleared at that edge, so a
-  transfer can still complete at the third edge, and a ring word that
-  arrived at the first or second low edge can still be forwarded. A key
-  accepted at the third edge is discarded.
-- Section 3.5 bounds the time to visibility only when no reset came in
-  between. After a reset the bench expects the new content from 64
-  ``ring_clk`` cycles after the reset ends.
-- A ring word that arrives at the second high edge, on which the ring
-  reset ends, is dropped, as the two-flop synchronizer of section 5.2
-  implies. The first word handled is the one at the third high edge, as
-  ``key_ready`` can first rise there after a core reset.
-- The NONE status is said to mean that the target was in ring reset,
-  but a target in ring reset drops the frame. The bench accepts NONE only
-  for a status word that arrives in the first two cycles of a ring reset.
-- Section 3.3 does not say whether a frame of a reserved kind or subset
-  returns BUSY or REJECTED when both frame registers are full. The bench
-  sends such frames only when both registers are free, and expects
-  REJECTED.
 - Section 1.3 asks for ``scan_out`` at 0 in operation, and section 6
   says only that it carries no function. The bench checks 0, so a
   stitched netlist must gate its chain outputs with ``scan_en``.
@@ -392,12 +397,14 @@ Target                   Action
                          ``design.json``, with a time-out each
 ``bench-engines3``       copies the top to ``build/verif_tb/engines3/`` with
                          ``ENGINES_PER_SUBSET`` 3, and runs the writes, core-reset
-                         sweep and workload runs against it
+                         sweep, both-resets and workload runs against it
 =======================  ==========================================================
 
 Both are Tcl scripts (``tests/run_bench.tcl``, ``tests/run_engines3.tcl``)
 that print one line per run with its wall time, verdict and figures, and
-keep each run's log in the build folder. A single run is repeated with
+keep each run's log in the build folder. Both take ``-out`` for another
+build folder and ``-design`` for another file list. A single run is
+repeated with
 ``build/verif_tb/bench/obj/bench +test=NAME +seed=N +period_ns=1.111``
 from the project's root.
 

@@ -385,6 +385,10 @@ module tanaro_cls_tb;
     return (first > second) ? first : second;
   endfunction
 
+  function automatic void visible_after(input realtime start);
+    stable_after_time = latest(stable_after_time, start + VISIBLE_AFTER * RING_PERIOD_NS);
+  endfunction
+
   // ------------------------------------------------------------------
   // Key source and result checker
   // ------------------------------------------------------------------
@@ -486,7 +490,7 @@ module tanaro_cls_tb;
 
     now_result        = expect_now[key_presented.index];
     old_result        = expect_old[key_presented.index];
-    exact             = !transition_open && ($realtime > stable_after_time);
+    exact             = !transition_open && !recovery_needed() && ($realtime > stable_after_time);
     entry.index       = key_presented.index;
     entry.result_a    = {key_presented.handle, now_result[31:0]};
     entry.result_b    = exact ? entry.result_a : {key_presented.handle, old_result[31:0]};
@@ -541,7 +545,7 @@ module tanaro_cls_tb;
       core_low_run++;
       core_high_run   = 0;
       core_reset_seen = $realtime;
-      if (core_low_run == 3 && !core_hold) begin
+      if (core_low_run == CORE_HOLD_EDGE && !core_hold) begin
         core_hold = 1'b1;
         core_resets++;
         discard_waiting();
@@ -553,7 +557,7 @@ module tanaro_cls_tb;
         core_reset_seen = $realtime;
         if (core_high_run == 2) begin
           core_reset_end_edge = core_edge;
-          stable_after_time   = latest(stable_after_time, $realtime + (VISIBLE_AFTER + 1) * RING_PERIOD_NS);
+          visible_after($realtime);
           if (key_presenting || key_source.size() > 0)
             key_forced = 1'b1;
         end
@@ -689,10 +693,6 @@ module tanaro_cls_tb;
     bit          marked;
   } ring_word_t;
 
-  localparam int WORD_NORMAL  = 0;
-  localparam int WORD_EITHER  = 1;
-  localparam int WORD_DROPPED = 2;
-
   event       ring_drive_ev;
   event       ring_sample_ev;
   event       outcome_ev;
@@ -717,7 +717,7 @@ module tanaro_cls_tb;
   bit      ring_checking       = 1'b0;
   int      ring_epoch          = 0;
   longint  ring_reset_end_edge = 0;
-  int      word_class          = WORD_NORMAL;
+  bit      word_dropped        = 1'b0;
   bit      fwd_active          = 1'b0;
   bit      frame_open          = 1'b0;
   bit      frame_mine          = 1'b0;
@@ -726,6 +726,7 @@ module tanaro_cls_tb;
   int      frame_subset        = 0;
   int      frame_index         = 0;
   longint  frame_header_edge   = 0;
+  longint  status_edge         = 0;
   realtime frame_header_time   = 0.0;
   longint  taken_header_1      = -1000;
   longint  taken_header_2      = -2000;
@@ -792,32 +793,21 @@ module tanaro_cls_tb;
     if (!ring_rst_n) begin
       ring_low_run++;
       ring_high_run = 0;
-      if (ring_low_run < 3) begin
-        word_class = WORD_EITHER;
-      end else begin
-        word_class = WORD_DROPPED;
-        if (ring_low_run == 3) begin
-          ring_hold     = 1'b1;
-          ring_checking = 1'b1;
-          ring_epoch++;
-          ring_resets++;
-        end
+      word_dropped  = ring_low_run >= RING_DROP_EDGE;
+      if (ring_low_run == RING_DROP_EDGE) begin
+        ring_hold     = 1'b1;
+        ring_checking = 1'b1;
+        ring_epoch++;
+        ring_resets++;
       end
     end else begin
       ring_high_run++;
       ring_low_run = 0;
-      if (ring_hold) begin
-        if (ring_high_run == 1) begin
-          word_class = WORD_DROPPED;
-        end else begin
-          word_class          = WORD_DROPPED;
-          ring_hold           = 1'b0;
-          ring_reset_end_edge = ring_edge;
-          first_after_reset   = 1'b1;
-          stable_after_time   = latest(stable_after_time, $realtime + (VISIBLE_AFTER + 1) * RING_PERIOD_NS);
-        end
-      end else begin
-        word_class = WORD_NORMAL;
+      word_dropped = ring_hold;
+      if (ring_hold && ring_high_run == 2) begin
+        ring_hold           = 1'b0;
+        ring_reset_end_edge = ring_edge;
+        first_after_reset   = 1'b1;
       end
     end
   endfunction
@@ -862,13 +852,14 @@ module tanaro_cls_tb;
       report_outcome(word.frame_id, OUTCOME_LOST);
   endfunction
 
-  function automatic void status_seen(input ring_word_t word, input bit tolerant);
+  function automatic void status_seen(input ring_word_t word);
     logic [15:0] status;
     int          outcome;
     bit          forbidden;
 
-    status    = ring_out_data;
-    forbidden = !tolerant && busy_forbidden();
+    status      = ring_out_data;
+    forbidden   = busy_forbidden();
+    status_edge = ring_edge;
     if (!ring_out_valid || ring_out_sof)
       fail("status word not forwarded as a plain word");
 
@@ -886,17 +877,15 @@ module tanaro_cls_tb;
       else
         frames_taken_rule++;
       frames_taken++;
-      stable_after_time = latest(stable_after_time, ring_edge_time + (VISIBLE_AFTER + 1) * RING_PERIOD_NS);
+      visible_after(ring_edge_time);
     end else if (status === STATUS_BUSY) begin
       if (forbidden)
         fail($sformatf("frame started %0d and %0d ring cycles after the two frames taken before it returned BUSY",
                        frame_header_edge - taken_header_1, frame_header_edge - taken_header_2));
-      if (!tolerant && frame_first)
+      if (frame_first)
         fail("first frame after a ring reset returned BUSY");
       outcome = OUTCOME_BUSY;
       frames_busy++;
-    end else if (tolerant && status === STATUS_NONE) begin
-      outcome = OUTCOME_NONE;
     end else begin
       fail($sformatf("frame addressed to this instance returned status %h", status));
     end
@@ -907,7 +896,7 @@ module tanaro_cls_tb;
     report_outcome(word.frame_id, outcome);
   endfunction
 
-  function automatic void forward_word(input ring_word_t word, input bit tolerant);
+  function automatic void forward_word(input ring_word_t word);
     logic [15:0] header;
 
     if (!word.valid) begin
@@ -950,7 +939,7 @@ module tanaro_cls_tb;
     frame_index++;
     if (frame_open && frame_mine
         && frame_index == ((frame_kind_seen % 2 == KIND_NODE) ? NODE_FRAME_WORDS - 1 : RULE_FRAME_WORDS - 1)) begin
-      status_seen(word, tolerant);
+      status_seen(word);
       return;
     end
     if (!ring_out_valid || ring_out_sof || ring_out_data !== word.data)
@@ -960,7 +949,6 @@ module tanaro_cls_tb;
 
   function automatic void ring_sample();
     bit zero_out;
-    int cls;
 
     if (ring_checking) begin
       if (scan_out !== 16'h0000)
@@ -968,25 +956,14 @@ module tanaro_cls_tb;
       if (!ring_out_valid && (ring_out_sof || ring_out_data !== 16'h0000))
         fail($sformatf("ring_out_sof %b ring_out_data %h while ring_out_valid is low", ring_out_sof, ring_out_data));
       zero_out = !ring_out_valid && !ring_out_sof && ring_out_data === 16'h0000;
-      cls      = word_class;
-      if (cls == WORD_NORMAL && !ring_rst_n)
-        cls = WORD_EITHER;
-      case (cls)
-        WORD_DROPPED: begin
-          if (!zero_out)
-            fail($sformatf("word %h (sof %b) forwarded as %h during ring reset, %0d low and %0d high edges",
-                           ring_at_edge.data, ring_at_edge.sof, ring_out_data, ring_low_run, ring_high_run));
-          drop_word(ring_at_edge);
-        end
-        WORD_EITHER: begin
-          if (zero_out && ring_at_edge.valid)
-            drop_word(ring_at_edge);
-          else
-            forward_word(ring_at_edge, 1'b1);
-        end
-        default:
-          forward_word(ring_at_edge, 1'b0);
-      endcase
+      if (word_dropped) begin
+        if (!zero_out)
+          fail($sformatf("word %h (sof %b) forwarded as %h during ring reset, %0d low and %0d high edges",
+                         ring_at_edge.data, ring_at_edge.sof, ring_out_data, ring_low_run, ring_high_run));
+        drop_word(ring_at_edge);
+      end else begin
+        forward_word(ring_at_edge);
+      end
     end else if (ring_at_edge.status) begin
       report_outcome(ring_at_edge.frame_id, OUTCOME_LOST);
     end
@@ -1171,8 +1148,13 @@ module tanaro_cls_tb;
       @(ring_drive_ev);
   endtask
 
+  task automatic wait_ring_edge(input longint number);
+    while (ring_edge < number)
+      @(ring_drive_ev);
+  endtask
+
   task automatic wait_stable();
-    while (transition_open || $realtime <= stable_after_time)
+    while (transition_open || recovery_needed() || $realtime <= stable_after_time)
       @(core_drive_ev);
     settle_expected();
   endtask
@@ -2410,6 +2392,186 @@ module tanaro_cls_tb;
       check_telling_keys();
     end
     check_all_keys(1);
+
+    if (mode == RESET_BOTH)
+      taken_across_resets();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Test: frames returned TAKEN across a core and a ring reset
+  // ------------------------------------------------------------------
+
+  localparam int TAKEN_KEYS        = 12;
+  localparam int LONG_CORE_RESET   = 6000;
+  localparam int SHORT_CORE_RESET  = 1500;
+  localparam int SECOND_FRAME_WAIT = 32;
+  localparam int RING_RESET_WAIT   = 150;
+  localparam int KEY_WAIT          = 200;
+  localparam int UNUSED_SLOT       = 4 * 3 + 1;
+
+  // Rule 2s+b sits in slot 0 of bucket b of subset s and matches every
+  // key at one priority, so subset 0 gives the result and names the
+  // bucket that its root leads to.
+  function automatic logic [255:0] match_all_rule(input int subset, input int bucket);
+    logic [255:0] rule;
+    rule          = '0;
+    rule[255]     = 1'b1;
+    rule[162:147] = 16'hFFFF;
+    rule[130:115] = 16'hFFFF;
+    rule[66:51]   = 16'd10;
+    rule[50:41]   = 10'(2 * subset + bucket);
+    rule[40:21]   = 20'h10000 + 20'(2 * subset + bucket);
+    return rule;
+  endfunction
+
+  function automatic void taken_rules(input int bucket);
+    rule_list.delete();
+    rule_list.push_back('{0, match_all_rule(0, bucket)});
+    rule_list.push_back('{1, match_all_rule(1, 1)});
+    rule_list.push_back('{2, match_all_rule(2, 1)});
+  endfunction
+
+  task automatic taken_keys(input int number);
+    int index;
+    if (transition_open || recovery_needed() || $realtime <= stable_after_time)
+      fail("bench error: keys sent before the new table content is due");
+    repeat (TAKEN_KEYS) begin
+      index = pick_key();
+      if (expect_now[index][31:20] != {2'b10, 10'(number)})
+        fail($sformatf("bench error: key %0d expects %h, not rule %0d", index, expect_now[index], number));
+      queue_key(index);
+    end
+    wait_keys_done();
+  endtask
+
+  task automatic taken_load();
+    int address;
+    wait_keys_done();
+    open_transition();
+    for (int subset = 0; subset < 3; subset++) begin
+      for (int bucket = 1; bucket <= 2; bucket++)
+        for (int slot = 0; slot < 4; slot++) begin
+          address                     = 4 * bucket + slot;
+          slot_table[subset][address] = (slot == 0) ? match_all_rule(subset, bucket) : '0;
+          slot_set[subset][address]   = 1'b1;
+          pending_frames.push_back(rule_frame(subset, address, slot_table[subset][address]));
+        end
+      write_node(subset, 0, leaf_node(1));
+    end
+    taken_rules(1);
+    compute_expected();
+    submit_pending();
+    transition_open = 1'b0;
+    wait_stable();
+  endtask
+
+  // Frame A moves the root of subset 0 from bucket 1 to bucket 2. Frame
+  // B, a write to an unused slot, is taken behind it and then cleared by
+  // a ring reset while the core is in reset. With a long core reset the
+  // core is in reset before A is sent. Otherwise its reset starts offset
+  // core cycles after A's status word reaches the instance.
+  task automatic taken_case(input bit long_reset, input int offset, input bit early_keys);
+    logic [63:0] node;
+    frame_t      frame_a;
+    frame_t      frame_b;
+    int          number;
+    int          outcome;
+    int          retries;
+    longint      status_due;
+    longint      return_edge;
+    longint      release_edge;
+    realtime     status_time;
+
+    note($sformatf("frames taken across both resets: %s",
+                   !long_reset ? $sformatf("core reset %0d core cycles after the status of A", offset)
+                   : early_keys ? "core reset first, keys as soon as due" : "core reset first"));
+
+    // Root of subset 0 back on bucket 1
+    open_transition();
+    write_node(0, 0, leaf_node(1));
+    taken_rules(1);
+    compute_expected();
+    submit_pending();
+    transition_open = 1'b0;
+    wait_stable();
+    taken_keys(1);
+
+    // A to bucket 2, B to bucket 3 slot 1 of subset 1, never reached
+    node    = leaf_node(2);
+    frame_a = node_frame(0, 0, node);
+    frame_b = rule_frame(1, UNUSED_SLOT, '0);
+    open_transition();
+    node_table[0][0]           = node;
+    slot_table[1][UNUSED_SLOT] = '0;
+    slot_set[1][UNUSED_SLOT]   = 1'b1;
+    taken_rules(2);
+    compute_expected();
+
+    retries    = frames_resent + frames_lost;
+    status_due = -1;
+
+    fork
+      begin
+        if (long_reset) begin
+          @(core_drive_ev);
+        end else begin
+          @(marked_header_ev);
+          status_due  = ring_edge + NODE_FRAME_WORDS;
+          status_time = ring_rise_time + NODE_FRAME_WORDS * RING_PERIOD_NS;
+          while ($realtime < status_time + offset * core_period)
+            @(core_drive_ev);
+        end
+        core_rst_n = 1'b0;
+        repeat (long_reset ? LONG_CORE_RESET : SHORT_CORE_RESET)
+          @(posedge core_clk);
+        @(core_drive_ev);
+        core_rst_n   = 1'b1;
+        release_edge = ring_edge;
+      end
+      begin
+        if (long_reset)
+          while (!core_hold)
+            @(core_drive_ev);
+        master_submit(frame_a, 1'b0, 1'b1, number);
+        master_wait(number, outcome);
+        if (outcome != OUTCOME_TAKEN)
+          fail($sformatf("frame A returned %s", outcome_name(outcome)));
+        return_edge = status_edge;
+        if (!long_reset && return_edge != status_due)
+          fail($sformatf("bench error: status of A at ring edge %0d, due at %0d", return_edge, status_due));
+
+        wait_ring_edge(return_edge + SECOND_FRAME_WAIT);
+        master_submit(frame_b, 1'b0, 1'b0, number);
+        master_wait(number, outcome);
+        if (outcome != OUTCOME_TAKEN)
+          fail($sformatf("frame B returned %s", outcome_name(outcome)));
+
+        wait_ring_edge(return_edge + RING_RESET_WAIT);
+        if (!core_hold)
+          fail("bench error: core out of reset when the ring reset starts");
+        ring_reset_now();
+      end
+    join
+
+    // The master resends B as soon as the ring reset ends.
+    wait_resets_over();
+    wait_master_idle();
+    if (frames_resent + frames_lost != retries)
+      fail("frame B not taken at its first resend after the ring reset");
+    transition_open = 1'b0;
+    if (early_keys)
+      wait_stable();
+    else
+      wait_ring_edge(release_edge + KEY_WAIT);
+    taken_keys(2);
+  endtask
+
+  task automatic taken_across_resets();
+    taken_load();
+    taken_case(1'b1, 0, 1'b0);
+    taken_case(1'b1, 0, 1'b1);
+    for (int offset = -4; offset <= 26; offset++)
+      taken_case(1'b0, offset, 1'b0);
   endtask
 
   // ------------------------------------------------------------------

@@ -13,6 +13,8 @@ package tcls_tb_pkg;
   localparam int  RESULT_ENTRIES    = 32;
   localparam int  CORE_RESET_CYCLES = 4;
   localparam int  RING_RESET_CYCLES = 4;
+  localparam int  CORE_HOLD_EDGE    = 2;
+  localparam int  RING_DROP_EDGE    = 3;
   localparam int  FRAME_SPACING     = 48;
   localparam int  VISIBLE_AFTER     = 64;
   localparam real RING_PERIOD_NS    = 10.0;
