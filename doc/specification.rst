@@ -531,4 +531,7 @@ starting utilization            49.3% (50.0% with taps)
 ==============================  =======================
 
 A later RTL change needs a reason from a report, a review or a failing
-test, and is listed with that reason in the run records.
+test, and is listed with that reason in the run records. One has been
+made since the freeze, at commit 7d6a241: the ring node keeps a frame in
+the write payload register through a ring reset, for the failing cases
+of testbench run 12 (Release runs of 1.3). The outline is unchanged.

@@ -135,7 +135,7 @@ with an empty environment.
 | `make signoff` | every stage to GDS, the hand-off views and the layout picture, then `signoff run --record` and the project's own checks; the hand-off is the second ECO round (`HANDOFF_FROM=8_eco`). It took 3 h 48 min on eight threads in run rel-6, with other runs beside it (3 h 9 min in rel-5) |
 | `make own-checks` | the project's own checks on the hand-off database, GDS and views (`make -f signoff/checks.mk own-checks-bad` runs each on its bad input) |
 | `make bench` | the twelve bench runs with Verilator, outside `signoff` |
-| `make bench-engines3` | the writes, write-reset and workload runs with three engines |
+| `make bench-engines3` | the writes, both write-reset runs with the core or both resets, and workload runs with three engines |
 | `make cases` | regenerates the table images in `tests/cases/` |
 
 `build/` holds every result and is rebuilt from the committed files. A
