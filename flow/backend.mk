@@ -19,11 +19,12 @@ FINAL_FILES    := odb gds v spef def
 # ------------------------------------------------------------------
 
 $(eval $(call stage_inputs,$(RUN_DIR)/4_cts.inputs,$(BACKEND_COMMON) flow/cts.tcl flow/hold_recovery.tcl flow/tree_slew.tcl flow/scan_order.tcl $(RUN_DIR)/3_place.odb,THREADS=$(THREADS)))
-$(eval $(call stage_inputs,$(RUN_DIR)/5_route.inputs,$(BACKEND_COMMON) flow/route.tcl flow/hold_recovery.tcl flow/tree_slew.tcl $(RUN_DIR)/4_cts.odb,THREADS=$(THREADS)))
+$(eval $(call stage_inputs,$(RUN_DIR)/5_1_grt.inputs,$(BACKEND_COMMON) flow/route.tcl flow/hold_recovery.tcl flow/tree_slew.tcl $(RUN_DIR)/4_cts.odb,THREADS=$(THREADS)))
+$(eval $(call stage_inputs,$(RUN_DIR)/5_route.inputs,flow/setup.tcl flow/drt.tcl flow/route_repair.tcl $(PLATFORM_STAMP) $(RUN_DIR)/5_1_grt.odb,THREADS=$(THREADS)))
 $(eval $(call stage_inputs,$(RUN_DIR)/6_final.inputs,$(BACKEND_COMMON) flow/finish.tcl $(RUN_DIR)/5_route.odb $(PLATFORM_STAMP),THREADS=$(THREADS)))
-$(eval $(call stage_inputs,$(RUN_DIR)/7_eco_route.inputs,$(BACKEND_COMMON) flow/eco.tcl flow/hold_recovery.tcl flow/eco_tree.tcl flow/tree_slew.tcl flow/eco_place.tcl flow/eco_route.tcl $(RUN_DIR)/6_final.odb $(RUN_DIR)/6_final.spef,THREADS=$(THREADS)))
+$(eval $(call stage_inputs,$(RUN_DIR)/7_eco_route.inputs,$(BACKEND_COMMON) flow/eco.tcl flow/hold_recovery.tcl flow/eco_tree.tcl flow/tree_slew.tcl flow/eco_place.tcl flow/eco_route.tcl flow/route_repair.tcl $(RUN_DIR)/6_final.odb $(RUN_DIR)/6_final.spef,THREADS=$(THREADS)))
 $(eval $(call stage_inputs,$(RUN_DIR)/7_eco.inputs,$(BACKEND_COMMON) flow/finish.tcl $(RUN_DIR)/7_eco_route.odb $(PLATFORM_STAMP),THREADS=$(THREADS)))
-$(eval $(call stage_inputs,$(RUN_DIR)/8_eco_route.inputs,$(BACKEND_COMMON) flow/eco_hold.tcl flow/hold_recovery.tcl flow/eco_tree.tcl flow/tree_slew.tcl flow/eco_place.tcl flow/eco_route.tcl $(RUN_DIR)/7_eco.odb $(RUN_DIR)/7_eco.spef,THREADS=$(THREADS)))
+$(eval $(call stage_inputs,$(RUN_DIR)/8_eco_route.inputs,$(BACKEND_COMMON) flow/eco_hold.tcl flow/hold_recovery.tcl flow/eco_tree.tcl flow/tree_slew.tcl flow/eco_place.tcl flow/eco_route.tcl flow/route_repair.tcl $(RUN_DIR)/7_eco.odb $(RUN_DIR)/7_eco.spef,THREADS=$(THREADS)))
 $(eval $(call stage_inputs,$(RUN_DIR)/8_eco.inputs,$(BACKEND_COMMON) flow/finish.tcl $(RUN_DIR)/8_eco_route.odb $(PLATFORM_STAMP),THREADS=$(THREADS)))
 $(eval $(call stage_inputs,$(FINAL_DIR)/handoff.inputs,$(RUN_DIR)/$(HANDOFF_FROM).gds,HANDOFF_FROM=$(HANDOFF_FROM)))
 VIEW_MODES     := func shift
@@ -47,11 +48,16 @@ $(RUN_DIR)/4_cts.odb: $(RUN_DIR)/4_cts.inputs
 # Routing
 # ------------------------------------------------------------------
 
+# Global route and its repair, then the detailed route, which routes
+# again the nets of any violation it leaves, from a stage of its own.
 .PHONY: route
 route: $(RUN_DIR)/5_route.odb
 
+$(RUN_DIR)/5_1_grt.odb: $(RUN_DIR)/5_1_grt.inputs
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOG_DIR)/5_1_grt.log
+
 $(RUN_DIR)/5_route.odb: $(RUN_DIR)/5_route.inputs
-	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOG_DIR)/5_route.log
+	$(OPENROAD) flow/drt.tcl 2>&1 | tee $(LOG_DIR)/5_route.log
 
 # ------------------------------------------------------------------
 # Finish

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# route.tcl : global route, repair and detailed route
+# route.tcl : global route and its repair
 # ------------------------------------------------------------------
 
 suppress_message STA 1212
@@ -96,79 +96,3 @@ report_tns >> $report_dir/grt_slack.rpt
 report_clock_figures $report_dir/grt_clock_figures.rpt
 report_vt_mix $report_dir/grt_vt_mix.rpt
 write_db $run_dir/5_1_grt.odb
-
-# ------------------------------------------------------------------
-# Trunk rule
-# ------------------------------------------------------------------
-
-# Nets between clock buffers get double spacing at the default width
-# on M5 and M6. Double width is an even multiple of the minimum width,
-# which the DRC deck rejects (M5.W.3, M6.W.3). The rule goes on after
-# global routing, because with residual overflow the global router
-# drops such rules one net at a time and starts its overflow passes
-# again, which took 20 minutes a pass here.
-set block [ord::get_db_block]
-create_ndr -name clock_trunk -width {M5 0.024 M6 0.032} -spacing {M5 0.048 M6 0.064}
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-set trunk_nets 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set sinks 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            incr sinks
-        }
-    }
-    if {$sinks == 0} {
-        $net setNonDefaultRule $trunk_rule
-        incr trunk_nets
-    }
-}
-puts "route: trunk rule on $trunk_nets nets"
-
-# ------------------------------------------------------------------
-# Fill
-# ------------------------------------------------------------------
-
-# Decap and filler cells go in before detailed routing, so the router
-# sees the decaps' M1 shapes. Every flavor is offered, because the
-# placer matches the implant of the neighbouring cells.
-set fillers {}
-foreach flavor {L R SL} {
-    foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fillers ${size}_ASAP7_75t_$flavor
-    }
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
-# ------------------------------------------------------------------
-# Detailed route
-# ------------------------------------------------------------------
-
-detailed_route \
-    -output_drc $report_dir/drt_violations.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
-
-# The kit's technology LEF has no antenna rules and the library no
-# diode, so there is nothing for repair_antennas to do. The check still
-# runs and stops the stage on any violation.
-set antenna_nets [check_antennas -report_file $report_dir/drt_antennas.rpt]
-set violations [detailed_route_num_drvs]
-puts "route: $violations routing violations, $antenna_nets antenna nets"
-
-# ------------------------------------------------------------------
-# Checkpoint
-# ------------------------------------------------------------------
-
-# A database with violations is kept under another name, so that make
-# does not take it for a finished stage.
-if {$violations > 0 || $antenna_nets > 0} {
-    write_db $run_dir/5_route_violations.odb
-    error "route: $violations routing violations and $antenna_nets antenna nets remain"
-}
-write_db $run_dir/5_route.odb
