@@ -57,6 +57,38 @@ global_connect
 check_placement -verbose
 
 # ------------------------------------------------------------------
+# SRAM edge bands
+# ------------------------------------------------------------------
+
+# The router put vias on the M2 or M3 track next to an SRAM's edge,
+# whose enclosure came 13 nm from the SRAM's obstruction, and kept them
+# through every iteration (rel-7: three at the left edge of a rule
+# SRAM, and one at the top edge of another when routed again). A band
+# of one track pitch on M2 and M3 outside every SRAM edge keeps vias
+# off that track. The SRAM pins are on M4 and are reached past it.
+set band [expr {int(round(0.036 * [$block getDbUnitsPerMicron]))}]
+set band_layers [list [[ord::get_db_tech] findLayer M2] [[ord::get_db_tech] findLayer M3]]
+set bands 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    foreach layer $band_layers {
+        odb::dbObstruction_create $block $layer [expr {$x0 - $band}] [expr {$y0 - $band}] $x0 [expr {$y1 + $band}]
+        odb::dbObstruction_create $block $layer $x1 [expr {$y0 - $band}] [expr {$x1 + $band}] [expr {$y1 + $band}]
+        odb::dbObstruction_create $block $layer $x0 [expr {$y0 - $band}] $x1 $y0
+        odb::dbObstruction_create $block $layer $x0 $y1 $x1 [expr {$y1 + $band}]
+        incr bands 4
+    }
+}
+puts "drt: $bands edge bands on M2 and M3 around the SRAMs"
+
+# ------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------
 
