@@ -307,6 +307,76 @@ foreach pin [get_pins -hierarchical * -filter "direction == input"] {
     puts $handle [format "slew     %-40s %6.1f ps after %s" [get_full_name $pin] [get_property $pin slew_max] [get_property $cell ref_name]]
 }
 puts $handle "buffer steps up for slew: $upsized"
+
+# The first round's buffers for far scan_en loads take those loads
+# alone, so a long net keeps the rest. In rel-7 net10924, from a BUFx24
+# repeater at x 195 um on the south edge to 47 loads spread over 90 um
+# of u_subset2.u_compare at x 242 to 252 um, came back from its route
+# with SE pins at 395 ps and the first round's buffer input at 440 ps
+# at SS, and no driver size helps a wire of that length. A scan_en net
+# with any load over the target on the extracted wires therefore hands
+# all of its loads to buffers at the centroids of groups no wider than
+# 40 um along the loads' longer extent, so the driver sees only the
+# buffers' inputs and each group a short net.
+set scan_slew_limit 290
+set group_extent [expr {40 * $dbu}]
+unset_case_analysis [get_ports scan_en]
+set slow_scan_nets {}
+set tree_nets [list [get_nets scan_en]]
+while {[llength $tree_nets]} {
+    set net [lindex $tree_nets 0]
+    set tree_nets [lrange $tree_nets 1 end]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        if {[get_property $pin slew_max] > $scan_slew_limit} {
+            dict set slow_scan_nets [get_full_name $net] 1
+        }
+        set cell [get_cells -of_objects $pin]
+        if {[string match BUF* [get_property $cell ref_name]]} {
+            lappend tree_nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        }
+    }
+}
+set_case_analysis 0 [get_ports scan_en]
+set group_buffers 0
+foreach name [dict keys $slow_scan_nets] {
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        lappend loads [list [get_full_name $pin] $x $y]
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set x_low [tcl::mathfunc::min {*}$xs]
+    set y_low [tcl::mathfunc::min {*}$ys]
+    set x_span [expr {[tcl::mathfunc::max {*}$xs] - $x_low}]
+    set y_span [expr {[tcl::mathfunc::max {*}$ys] - $y_low}]
+    set axis [expr {$x_span >= $y_span ? 1 : 2}]
+    set low [expr {$axis == 1 ? $x_low : $y_low}]
+    set span [expr {max($x_span, $y_span)}]
+    set groups [expr {max(1, int(ceil(double($span) / $group_extent)))}]
+    set members {}
+    foreach load $loads {
+        set index [expr {min($groups - 1, int(($groups * ([lindex $load $axis] - $low)) / max(1, $span)))}]
+        dict lappend members $index $load
+    }
+    dict for {index group} $members {
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+            incr sum_x [lindex $load 1]
+            incr sum_y [lindex $load 2]
+        }
+        set count [llength $group]
+        set buffer_name "eco2_scanbuf_$group_buffers"
+        insert_buffer -buffer_cell BUFx8_ASAP7_75t_L \
+            -load_pins [lmap load $group {lindex $load 0}] \
+            -location [list [expr {$sum_x / double($count) / $dbu}] [expr {$sum_y / double($count) / $dbu}]] \
+            -buffer_name $buffer_name \
+            -net_name ${buffer_name}_net
+        incr group_buffers
+    }
+}
+puts $handle "scan_en nets with a load over $scan_slew_limit ps: [dict size $slow_scan_nets], $group_buffers group buffers added"
 report_slack $handle rules func
 
 # Slew guard. A net whose pins this round changes is routed again, and
