@@ -339,7 +339,7 @@ drop on the hand-off database is compared with the sign-off's below.
 6.3 Power by group
 ------------------
 
-The sign-off's power analysis of run rel-6 timed the final netlist with
+The sign-off's power analysis of run rel-7 timed the final netlist with
 its extracted parasitics at TT, with the activity of the bench's
 workload run and the core clock at the signed-off 1111 ps. Its total is
 split by group below.
@@ -351,10 +351,10 @@ of them about 2.55 mW on the workload, 61.2 mW for all 24, and the
 sign-off adds the specification's 1.5 mW per node SRAM and 3 mW per rule
 SRAM to each instance, 54.0 mW in all, as the ``[power]`` table of the
 sign-off configuration states. The SRAMs' 115.2 mW and the block's
-127.9 mW hold both parts. With the specification's SRAM figures alone
-the block would draw 66.7 mW, and with the Liberty views alone 73.9 mW.
-The currents and the drop of section 6.2 rest on the full 127.9 mW. The
-standard cells draw 12.7 mW, a tenth of the total. Because the SRAM
+127.8 mW hold both parts. With the specification's SRAM figures alone
+the block would draw 66.6 mW, and with the Liberty views alone 73.8 mW.
+The currents and the drop of section 6.2 rest on the full 127.8 mW. The
+standard cells draw 12.6 mW, a tenth of the total. Because the SRAM
 views are typical only, every SRAM figure is an estimate.
 
 The table is written by ``doc/scripts/power_table.py`` from the
@@ -533,7 +533,7 @@ other cell and net. No port path passes through an SRAM pin: the model
 check's block session (section 8.5) searches, in each mode and corner,
 every path from an input port to an SRAM pin and from an SRAM pin to an
 output port, at both setup and hold, and fails if it finds one. On the
-hand-off of run rel-6 it found none at any mode and corner (the two
+hand-off of run rel-7 it found none at any mode and corner (the two
 SRAM columns of the table in section 8.5), so the port arcs above do
 not rest on the SRAM views. What does rest on them is the block's internal
 timing, which the sign-off marks as an estimate for every path that
@@ -582,14 +582,17 @@ DRC and LVS decks apply unchanged.
 10. Known limits and open items
 ===============================
 
-The block is signed off. Release 1.2 is the hand-off of run rel-6,
+The block is signed off. Release 1.3 is the hand-off of run rel-7,
 whose sign-off verdict is SIGNOFF PASS in both modes at SS, TT and FF,
 with every own check passing. The pending list holds one row, an own
 target of the project that the sign-off does not read: global routing
-overflows by 2,171 against a target of 200, while the detailed route
-is clean. Every clock-tree pin is within 68.6 ps at SS, 65.6 at TT and 66.1 at FF, against the
-constraints' clock-path limit of 85 ps, and the register clock pins
-within 48.8 ps at TT. Release 1.2 moved the core clock and reset pins
+overflows by 1,850 against a target of 200, while the detailed route
+is clean. Every clock-tree pin is within 70.4 ps at SS, 67.9 at TT and
+68.4 at FF, against the constraints' clock-path limit of 85 ps, and the
+register clock pins within 50.3 ps at TT. The port registers are within
+51.7 ps of the mean clock arrival at func SS, against 55.6 ps. After
+power-up one write of undefined content can come ahead of the first
+frame taken after both resets (section 3.2). Release 1.2 moved the core clock and reset pins
 to x 97.8 to 105.8 um on the south edge and the ring pins to x 189.2 to
 197.2 um on the north edge (Appendix A). Release 1.1 had the core clock
 and reset at x 141.2 and 143.5 um and the ring pins at x 137.1 to
@@ -607,8 +610,8 @@ The chip should also know the limits below.
   at 0 only, and ``scan_out`` was not compared.
 - One set of RC rules serves every corner, so the slow and fast
   corners differ in their cells alone.
-- Setup is met with +51.7 ps and hold with +6.6 ps at the worst mode
-  and corner (run rel-6).
+- Setup is met with +37.4 ps and hold with +7.0 ps at the worst mode
+  and corner (run rel-7).
 - The SRAM views are typical only, so the internal timing of every
   path that touches an SRAM is an estimate.
 
@@ -634,8 +637,8 @@ Its defaults read ``build/tanaro_cls/views``,
 ``build/signoff/tanaro_cls``. The script stops with a message, and
 leaves the tables as they were, when a file, a pin, an arc, a port
 figure, a reference arrival, a feed point or a figure that it needs is
-missing. The tables were written from run rel-6's views, own checks
-and sign-off, at commit d237bf9.
+missing. The tables were written from run rel-7's views, own checks
+and sign-off, at commit 280f684.
 
 Appendix A. Pin list
 ====================

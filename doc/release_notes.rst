@@ -1,40 +1,43 @@
 .. ------------------------------------------------------------------
-.. release_notes.rst : Tanaro-CLS release 1.2 notes
+.. release_notes.rst : Tanaro-CLS release 1.3 notes
 .. ------------------------------------------------------------------
 
 ============================
-Tanaro-CLS Release 1.2 Notes
+Tanaro-CLS Release 1.3 Notes
 ============================
 
-Release 1.2 hands ``tanaro_cls``, the ingress ACL classifier of one 400G
+Release 1.3 hands ``tanaro_cls``, the ingress ACL classifier of one 400G
 port, to chip integration as a hard block on ASAP7 with the seven-metal
 stack. It contains the RTL and its testbench, the constraints, the
 implementation and ECO scripts, the sign-off configuration, the
 documents and the hand-off views built from them. The release run,
-rel-6, is one ``make signoff`` in a fresh clone of commit d237bf9. Its
-sign-off verdict is SIGNOFF PASS, and every one of the project's own
-checks passes. The release commit holds d237bf9's flow, RTL,
-constraints and sign-off configuration unchanged, and adds the figures
-that rel-6 recorded (``runs/signoff.csv``), the run records and the
-documents. Every figure below comes from rel-6 unless another run is
-named, and its record is the Release runs of 1.2 in the run records.
+rel-7, is ``make signoff`` run three times in one clone as the flow was
+fixed, last at commit 280f684, each time rebuilding the stages whose
+inputs had changed (Release runs of 1.3 in the run records). Its
+sign-off verdict is SIGNOFF PASS, and every one of the project's own checks passes. Every figure below comes from rel-7 unless another run is
+named.
 
-Release 1.2 is the block's first respin after release 1.1 (run rel-3,
-tag ``v1.1``). Function, outline, pin edges, the reserved M7 tracks and
-the strap-end feed are unchanged, and the testbench and reference model
-are 1.1's files. The respin changes the implementation only:
+Release 1.3 repairs the table load ring of release 1.2 (run rel-6, tag
+``v1.2``) and is laid out anew:
 
-- Every hold repair is followed by a pass that steps hold cells down
-  where setup needs the time, and the second ECO round gives the
-  node-fetch loops' capture registers a later clock where they have
-  room. Setup at func SS went from +10.5 to +51.7 ps in the sign-off.
-- The own IR record draws each SRAM's current at its own supply pins,
-  and the M5 straps are widened to 0.696 um outside x 105 to 198 um to
-  keep that drop under 3% at TT.
-- The ring node, the table-write port and the core clock and reset
-  pins moved out of rule pair 0's channel, where global routing
-  overflowed.
-- The sign-off extracts with the same seven-layer rules as the flow.
+- A ring reset keeps a frame in the write payload register whose write
+  the core has not acknowledged, with its request. Release 1.2 cleared
+  it, and when a later frame waited in the assembly register, the
+  master's resend after the ring reset brought back only that later
+  frame. Every frame returned TAKEN is now written in every engine
+  copy, for core and ring resets in any order, at any time and of any
+  length (Tanaro-CLS Interface Specification, sections 3.4, 5.2 and
+  5.3). Testbench run 12 holds the cases that 1.2 failed.
+- After power-up the request of the payload register keeps its
+  undefined value until a frame is taken, so one write of undefined
+  content can come ahead of the first frame taken after both resets
+  (section 3.5). The tables are loaded after both resets, as before.
+- The interface documents settle the reset edges, results behind a
+  stalled one, a rule write's slot with three engines, the visibility
+  bound, key order, power-up writes, ``ring_in_*`` while
+  ``ring_in_valid`` is low and the tables after a scan shift.
+- The detailed route blocks M2 and M3 on the track next to every SRAM
+  edge and routes again the nets of any violation that it leaves.
 
 1. Contents
 ===========
@@ -49,17 +52,18 @@ Item                            Value                                           
 ==============================  ==============================================  ==========
 top level                       ``tanaro_cls``, one flat level
 RTL                             17 SystemVerilog modules and one package, a
-                                file each, frozen from commit 812c321
+                                file each, frozen from commit 812c321, with
+                                the ring node changed at commit 7d6a241
 walk engines per subset         4 (``ENGINES_PER_SUBSET``)
 outline                         290.304 x 240.030 um, fixed at RTL freeze
 macros                          12 ``fakeram_256x64``, 12 ``fakeram7_64x256``
-synthesized cells               33,882                                          rel-6
-placed standard cells           41,371 without taps and fill, 52,459 with       rel-6
+synthesized cells               34,482                                          rel-7
+placed standard cells           41,938 without taps and fill, 53,026 with       rel-7
                                 taps
-registers                       10,030                                          rel-6
-throughput                      1,000 keys per 1,000 core cycles                rel-6
-latency                         22 core cycles                                  rel-6
-power on the bench workload     127.9 mW at TT, an estimate (SRAM power)        rel-6
+registers                       10,031                                          rel-7
+throughput                      1,000 keys per 1,000 core cycles                rel-7
+latency                         22 core cycles                                  rel-7
+power on the bench workload     127.8 mW at TT, an estimate (SRAM power)        rel-7
 ==============================  ==============================================  ==========
 
 The hand-off database is the second ECO round of the finished route
@@ -108,7 +112,7 @@ Tanaro-CLS Design Review                    review findings, fixes and their cov
 Tanaro-CLS Integration Notes                what the chip provides and can rely on
 Tanaro-CLS Hand-off Views                   the files of ``views/``, copied there as ``README.rst``
 Tanaro-CLS Track Use on M5 to M7            the routing tracks that the block takes on M5 to M7
-Tanaro-CLS Release 1.2 Notes                this document
+Tanaro-CLS Release 1.3 Notes                this document
 Tanaro-CLS Run Table and its run records    every run that decided something
 ==========================================  =====================================================
 
@@ -119,53 +123,53 @@ Tanaro-CLS Run Table and its run records    every run that decided something
 --------------------
 
 ``signoff run signoff/tanaro_cls.toml -j 8 --record`` ran on the hand-off
-in both modes at SS, TT and FF, in run rel-6. The verdict was SIGNOFF
-PASS, with 28 checks passed and 6 checks that had nothing to judge. The
-results are listed below.
+in both modes at SS, TT and FF, in the last run of rel-7, at commit
+280f684. The verdict was SIGNOFF PASS, with 28 checks passed and 6
+checks that had nothing to judge. The results are listed below.
 
 ===========  ============  ===================================================================  ======
 Check        Result        Figure or note                                                       Run
 ===========  ============  ===================================================================  ======
-lock         pass          the locked files are unchanged and the locked limits are included    rel-6
-design       pass          12 bench runs, no bench override of the design                       rel-6
-bench        pass          16 of 16 items (12 runs with BENCH PASS, the device under test,      rel-6
+lock         pass          the locked files are unchanged and the locked limits are included    rel-7
+design       pass          12 bench runs, no bench override of the design                       rel-7
+bench        pass          16 of 16 items (12 runs with BENCH PASS, the device under test,      rel-7
                            two clock periods and the reset), 1,000 keys per 1,000 cycles,
                            latency 22
-coverage     pass          100% of 312 lines, 100% of 89 branches                               rel-6
-mutants      pass          30 of 30 caught, 19 of 20 in control logic                           rel-6
-gatesim      pass          the 12 runs on the synthesized and the final netlist, each from      rel-6
+coverage     pass          100% of 317 lines, 100% of 92 branches                               rel-7
+mutants      pass          30 of 30 caught, 19 of 20 in control logic                           rel-7
+gatesim      pass          the 12 runs on the synthesized and the final netlist, each from      rel-7
                            four start states
-size         pass          31,832 cells synthesized, buffers and ties aside (33,882 in all)     rel-6
-equiv        pass          10,030 registers, 60 outputs and 4,080 macro inputs proved, with     rel-6
+size         pass          32,435 cells synthesized, buffers and ties aside (34,482 in all)     rel-7
+equiv        pass          10,031 registers, 60 outputs and 4,080 macro inputs proved, with     rel-7
                            ``scan_en`` at 0
-rtl          pass          compared with ``scan_en`` at 0                                       rel-6
-structure    pass          no unlisted latch, loop, constant output or undriven net             rel-6
-crossings    pass          2 reset, 2 synchronizer and 267 qualified crossings                  rel-6
-frozen       N/A           the configuration freezes nothing                                    rel-6
-placement    pass          legal, every cell within 12.42 um of a tap (limit 30 um)             rel-6
-macros       pass          24 macros on grid, no overlap                                        rel-6
-grid         pass          both rails fed and connected                                         rel-6
-routing      pass          0 violations, 635,907 um of wire, nothing above M7                   rel-6
-antenna      N/A           the kit has no antenna rules                                         rel-6
-power        pass          127.9 mW at TT on the workload run                                   rel-6
-ir           pass          2.15% VDD, 2.23% VSS with the strap-end feed                         rel-6
-drc          pass          258 rules, 0 violations, on 150 of 750 windows                       rel-6
-lvs          pass          0 shorts, 0 of 45,398 nets open, no device extracted                 rel-6
-corners      pass          one set of RC rules for every corner                                 rel-6
-parasitics   pass          every loaded net annotated                                           rel-6
-slack        pass          36 of 36 items, setup +51.7 ps (func SS), hold +6.6 ps (func and     rel-6
+rtl          pass          compared with ``scan_en`` at 0                                       rel-7
+structure    pass          no unlisted latch, loop, constant output or undriven net             rel-7
+crossings    pass          2 reset, 2 synchronizer and 267 qualified crossings                  rel-7
+frozen       N/A           the configuration freezes nothing                                    rel-7
+placement    pass          legal, every cell within 12.42 um of a tap (limit 30 um)             rel-7
+macros       pass          24 macros on grid, no overlap                                        rel-7
+grid         pass          both rails fed and connected                                         rel-7
+routing      pass          0 violations, 638,509 um of wire, nothing above M7                   rel-7
+antenna      N/A           the kit has no antenna rules                                         rel-7
+power        pass          127.8 mW at TT on the workload run                                   rel-7
+ir           pass          2.15% VDD, 2.23% VSS with the strap-end feed                         rel-7
+drc          pass          258 rules, 0 violations, on 150 of 750 windows                       rel-7
+lvs          pass          0 shorts, 0 of 45,965 nets open, no device extracted                 rel-7
+corners      pass          one set of RC rules for every corner                                 rel-7
+parasitics   pass          every loaded net annotated                                           rel-7
+slack        pass          36 of 36 items, setup +37.4 ps (func SS), hold +7.0 ps (func and     rel-7
                            shift FF)
-clocks       pass          clock-pin slew 48.8 ps at TT, port registers within 28.9 ps of the   rel-6
+clocks       pass          clock-pin slew 50.3 ps at TT, port registers within 51.7 ps of the   rel-7
                            mean (func SS)
-electrical   pass          worst slew 289.9 ps against 320 ps, worst capacitance 10.85 fF       rel-6
-sdc          pass          derates, uncertainty, port delays, drivers and loads as required     rel-6
-constrained  pass          the resets are timed by ``set_max_delay`` alone                      rel-6
-exceptions   pass          13 exceptions, each with its reason                                  rel-6
-rebuilt      N/A           no rebuilt view is listed                                            rel-6
-levels       N/A           no hardened block inside                                             rel-6
-goals        pass          throughput, latency and outline                                      rel-6
-faults       N/A           no fault is listed                                                   rel-6
-record       N/A           15 figures written to ``runs/signoff.csv``, not compared             rel-6
+electrical   pass          worst slew 295.6 ps against 320 ps, worst capacitance 12.22 fF       rel-7
+sdc          pass          derates, uncertainty, port delays, drivers and loads as required     rel-7
+constrained  pass          the resets are timed by ``set_max_delay`` alone                      rel-7
+exceptions   pass          13 exceptions, each with its reason                                  rel-7
+rebuilt      N/A           no rebuilt view is listed                                            rel-7
+levels       N/A           no hardened block inside                                             rel-7
+goals        pass          throughput, latency and outline                                      rel-7
+faults       N/A           no fault is listed                                                   rel-7
+record       N/A           15 figures written to ``runs/signoff.csv``, not compared             rel-7
 ===========  ============  ===================================================================  ======
 
 2.2 Own checks
@@ -177,86 +181,92 @@ and views, with the results below.
 ==============  ======  ===========================================================  ======
 Check           Result  Figure                                                       Run
 ==============  ======  ===========================================================  ======
-check-layers    pass    0 shapes above M7, 0 on reserved M7 tracks                   rel-6
-track-use       pass    power 67.7% / 15.3% / 57.4% of M5 / M6 / M7, signal 3.7% /   rel-6
-                        9.9% / 0.6%, reserved 33.3% of M7 free
-vt-mix          pass    SLVT 0.00% (2 cells), LVT 91.80%, RVT 8.20%                  rel-6
-utilization     pass    50.24% at placement, die aspect 1.2094                       rel-6
-clock-report    pass    every clock-tree pin within 85 ps in both modes, worst 68.6  rel-6
-                        / 65.6 / 66.1 ps at SS / TT / FF
-ir-record       pass    2.80% VDD, 2.87% VSS at TT with unbridged SRAM pins, and     rel-6
+check-layers    pass    0 shapes above M7, 0 on reserved M7 tracks                   rel-7
+track-use       pass    power 67.7% / 15.3% / 57.4% of M5 / M6 / M7, signal 3.8% /   rel-7
+                        10.0% / 0.5%, reserved 33.3% of M7 free
+vt-mix          pass    SLVT 0.00% (0 cells), LVT 91.97%, RVT 8.03%                  rel-7
+utilization     pass    50.34% at placement, die aspect 1.2094                       rel-7
+clock-report    pass    every clock-tree pin within 85 ps in both modes, worst 70.4  rel-7
+                        / 67.9 / 68.4 ps at SS / TT / FF
+ir-record       pass    2.80% VDD, 2.87% VSS at TT with unbridged SRAM pins, and     rel-7
                         2.14% and 2.23% bridged (the sign-off's 2.15% and 2.23%)
-xcheck          pass    no control output unknown after reset                        rel-6
-scan-shift      pass    16 chains shift 64 bits each                                 rel-6
-check-model     pass    6 models against the block, every port figure within 2% or   rel-6
+xcheck          pass    no control output unknown after reset, with the ring idle    rel-7
+scan-shift      pass    16 chains shift 64 bits each                                 rel-7
+check-model     pass    6 models against the block, every port figure within 2% or   rel-7
                         2 ps, no port path through an SRAM
-check-abstract  pass    247 pins as in the database, M1 to M6 blocked, none of       rel-6
-                        2,636 M7 rectangles on the 378 reserved bands
-check-sdc       pass    6 hand-off SDC time the design and its ports as the          rel-6
+check-abstract  pass    247 pins as in the database, M1 to M6 blocked, none of       rel-7
+                        2,534 M7 rectangles on the 378 reserved bands
+check-sdc       pass    6 hand-off SDC time the design and its ports as the          rel-7
                         committed constraints do, within 0.005 ps
 ==============  ======  ===========================================================  ======
 
-Each own check was also run on its bad input on rel-6's hand-off, after
+Each own check was also run on its bad input on rel-7's hand-off, after
 the release run, with the release commit's checks (``make -f
 signoff/checks.mk own-checks-bad``), and each failed for its own
-reason (Release runs of 1.2, section 8).
+reason (Release runs of 1.3, section 5).
 
-``signoff run signoff/tanaro_cls.toml --release`` ran on rel-6's
+``signoff run signoff/tanaro_cls.toml --release`` ran on rel-7's
 hand-off after the release run. Its verdict is SIGNOFF PASS: 29 checks
 pass, record among them (its 17 items within 2% of the figures that
-rel-6 recorded), and frozen, antenna, rebuilt, levels and faults are
+rel-7 recorded), and frozen, antenna, rebuilt, levels and faults are
 not applicable.
 
-3. Changes from release 1.1
+3. Changes from release 1.2
 ===========================
 
-The main figures of rel-3 and rel-6 are set side by side below. The
-Release runs of 1.2, section 9, give the full table.
+The main figures of rel-6 and rel-7 are set side by side below. The
+Release runs of 1.3, section 6, give the same table.
 
 =====================================  ============================  ============================
-Figure                                 rel-3 (release 1.1)           rel-6 (release 1.2)
+Figure                                 rel-6 (release 1.2)           rel-7 (release 1.3)
 =====================================  ============================  ============================
-setup, func SS, sign-off               +10.5 ps                      +51.7 ps
-worst node-fetch loop, OpenROAD        +2.5 ps                       +60.5 ps
-hold, worst mode and corner            +6.8 ps (FF)                  +6.6 ps (FF)
-hold cells in the hand-off             2,853 (291.1 um2)             3,421 (348.4 um2)
-own IR record, unbridged, TT           3.01% VDD, 3.04% VSS          2.80% VDD, 2.87% VSS
-sign-off IR drop (bridged), TT         2.30% VDD, 2.35% VSS          2.15% VDD, 2.23% VSS
-first global route overflow            2,005                         2,171
-gcells over capacity                   531                           164
-port-register skew, func SS            34.0 ps                       28.9 ps
-register clock-pin slew, TT            40.7 ps                       48.8 ps
-worst slew                             284.4 ps (FF)                 289.9 ps (SS)
-cells without taps and fill            40,707                        41,371
-wire                                   637,059 um                    635,907 um
-power at TT                            127.9 mW                      127.9 mW
+frames returned TAKEN, run 12 cases    lost or in some copies        all written
+setup, func SS, sign-off               +51.7 ps                      +37.4 ps
+worst node-fetch loop, OpenROAD        +60.5 ps                      +62.0 ps
+hold, worst mode and corner            +6.6 ps (FF)                  +7.0 ps (FF)
+hold cells in the hand-off             3,421 (348.4 um2)             3,363 (343.2 um2)
+own IR record, unbridged, TT           2.80% VDD, 2.87% VSS          2.80% VDD, 2.87% VSS
+sign-off IR drop (bridged), TT         2.15% VDD, 2.23% VSS          2.15% VDD, 2.23% VSS
+first global route overflow            2,171                         1,850
+gcells over capacity                   164                           147
+port-register skew, func SS            28.9 ps                       51.7 ps
+register clock-pin slew, TT            48.8 ps                       50.3 ps
+worst slew                             289.9 ps (SS)                 295.6 ps (SS)
+cells without taps and fill            41,371                        41,938
+wire                                   635,907 um                    638,509 um
+power at TT                            127.9 mW                      127.8 mW
 =====================================  ============================  ============================
 
 4. Open items
 =============
 
 The sign-off has nothing open. The pending list holds one row, an own
-target of the respin that the sign-off does not read, and the items
-after it are weaknesses that the checks pass over, listed plainly.
+target set for release 1.2 that the sign-off does not read, and the
+items after it are weaknesses that the checks pass over, listed plainly.
 
-- Global routing overflows by 2,171 against the target of fewer than
-  200, after three attempts (Release runs of 1.2, section 4). The
-  table-write bus left rule pair 0's channel and the over-capacity
-  gcells went from 531 to 164, but the rest lies on M5 and M6 over the
-  macro rows. The detailed route is clean.
+- Global routing overflows by 1,850 against the target of fewer than
+  200, after three attempts in release 1.2 (Release runs of 1.2,
+  section 4). The rest lies on M5 and M6 over the macro rows. The
+  detailed route is clean.
+- Release 1.3 was built by three runs of ``make signoff`` in one clone,
+  each rebuilding the stages whose inputs had changed, not by one run in
+  a fresh clone (Release runs of 1.3, section 4).
+- After power-up one write of undefined content can come ahead of the
+  first frame taken after both resets. The four-state check does not
+  show it, because its ring is idle.
+- Port-register skew is 51.7 ps at func SS against 55.6 ps, on the core
+  reset synchronizer's second stage.
 - The static drop at SS, 0.63 V, is 3.46% on VDD and 3.54% on VSS with
   unbridged SRAM pins, over 3%. The limit of 3% is judged at TT, where
   the drop is 2.80% on VDD and 2.87% on VSS.
-- The hand-off holds 3,421 hold cells against 2,853 in release 1.1.
-  The tree stage's clock-slew pass put five repeaters in series on one
-  trunk branch of the new floorplan's tree, and the hold repair padded
-  the short paths into it (Release runs of 1.2, section 1).
-- The second ECO round's slew guard scales a rerouted net's extracted
-  slew by 1.35, the rise that one net showed. A net whose new route
-  rises more would pass the round and show only in the sign-off.
-- The second ECO round finds nets that the incremental global route
-  has sent around a macro row, but rerouting gives them the same path.
-  rel-6 had none.
+- The hand-off holds 3,363 hold cells. The tree stage's clock-slew pass
+  that put repeaters in series on a trunk branch in release 1.2 is
+  unchanged (Release runs of 1.2, section 1).
+- The SRAM edge bands of the detailed route, and the second ECO round's
+  scan_en grouping, were judged on rel-7 alone. The slew guard still
+  scales a rerouted net's extracted slew by 1.35, the rise that one net
+  showed, and rerouting a net that the incremental global route sent
+  around a macro row gives it the same path.
 - One control mutant survives. It is equivalent at the ports
   (Tanaro-CLS Testbench).
 
@@ -266,10 +276,11 @@ after it are weaknesses that the checks pass over, listed plainly.
 The items below were not run for this release, or were run only in
 part.
 
-- The own checks' bad inputs and ``signoff run --release`` ran after
-  the release run, not within ``make signoff``.
+- A single ``make signoff`` in a fresh clone of the release commit.
+- The own checks' bad inputs and ``signoff run --release`` ran on the
+  hand-off after the release run, not within ``make signoff``.
 - The sign-off's DRC ran its deck on 150 of the die's 750 windows, with
-  the SRAMs as black boxes, and did not judge the markers of the 15
+  the SRAMs as black boxes, and did not judge the markers of the 16
   rules that stock blocks break too. LVS traced metal and vias to the
   cells' pins without device extraction, because the kit has no LVS
   deck.
@@ -283,9 +294,9 @@ part.
   the block's outputs rests on the output budget of the SDC. The
   functional models have no arc on the scan ports, which the shift
   models time.
-- The three-engine bench runs (``make bench-engines3``) are not part of
-  ``make signoff`` and were not run again for 1.2, whose RTL and bench
-  are 1.1's.
+- The three-engine bench (``make bench-engines3``) is not part of
+  ``make signoff``. It ran, with run 12 among its four runs, on the
+  repaired RTL at commit ba0e41d.
 
 The limits that the chip must plan around are in the Tanaro-CLS
 Integration Notes, section 10.

@@ -235,6 +235,12 @@ track 12's, above the 0.072 um that a wide wire needs, covers tracks 5 to
 9 and blocks tracks 4 and 10, so a period with a strap keeps one signal
 track (11).
 
+The detailed route blocks M2 and M3 in a band of one track pitch (36 nm)
+outside every SRAM edge. On the track next to the edge a via's
+enclosure came 13 nm from the SRAM's obstruction, and the router kept
+such vias through every iteration. The SRAM pins are on M4 and are
+reached past the band.
+
 8. Power grid
 =============
 
@@ -480,6 +486,11 @@ flip-flops and inverters, on their drive ladders) until the extracted
 slew, scaled by 1.35 and by the drive ratio, is within 304 ps. A driver
 that the guard sizes up is faster, so the hold repair and recovery run
 once more after it, and the guard then only reports.
+
+Ahead of the hold repair, every scan_en net with a load over 290 ps at
+SS on the extracted wires hands all of its loads to BUFx8 buffers at the
+centroids of groups no wider than 40 um, so a long net keeps only the
+buffers' inputs.
 
 10. Libraries and Vt
 ====================

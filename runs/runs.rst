@@ -15,7 +15,7 @@ the last column by the short form of its title: Trial synthesis and
 first placement, Power grid for the strap feed, Early sign-off check,
 Sign-off checks on the placed database, First clock tree and routing
 attempt, Sign-off checks on the first routed trial, the first, second
-and third full passes, the release runs of 1.0, 1.1 and 1.2, Static
+and third full passes, the release runs of 1.0, 1.1, 1.2 and 1.3, Static
 drop with unbridged SRAMs, and Extraction correlation with the
 sign-off.
 
@@ -117,6 +117,15 @@ eco-27   d8c59d5   ECO           +40.0     0       +6.6   -         41,367  0   
 eco-28   7fb5f52+  ECO           +40.0     0       +6.6   -         41,367  0      Release 1.2
 eco-29   d237bf9   ECO           +51.7     0       +6.6   -         41,371  0      Release 1.2
 rel-6    d237bf9   sign-off      +51.7     0       +6.6   2,171     41,371  0      Release 1.2
+synth-7  7d6a241   synthesis     -         -       -      -         34,482  -      Release 1.3
+cts-11   7d6a241   clock tree    +51.4     0       +7.0   -         -       -      Release 1.3
+grt-14   7d6a241   global route  +29.1     0       +7.2   1,850     -       -      Release 1.3
+drt-7    7d6a241   detail route  -         -       -      -         -       3      Release 1.3
+drt-8    294e5e8   detail route  -         -       -      -         -       1      Release 1.3
+drt-9    fcb4188   detail route  +44.6     0       +5.4   -         41,609  0      Release 1.3
+eco-30   fcb4188   ECO           +37.1     0       +7.0   -         41,648  0      Release 1.3
+eco-31   280f684   ECO           +37.4     0       +7.0   -         41,938  0      Release 1.3
+rel-7    280f684   sign-off      +37.4     0       +7.0   1,850     41,938  0      Release 1.3
 =======  ========  ============  ========  ======  =====  ========  ======  =====  =======================
 
 Cells are placed standard-cell instances without taps, fill and decap,
@@ -222,3 +231,16 @@ signoff THREADS=8`` in a fresh clone of d237bf9 with an empty
 ``build/``. Its stages up to the first ECO round gave the same
 netlists, DEF, reports and parasitics as rel-5's (cts-10 to eco-24), and
 its second round the same as eco-29, so they have no rows of their own.
+
+synth-7 to eco-31 are the stages of rel-7, the release run of 1.3, one
+clone in which ``make signoff THREADS=8`` ran three times: at 7d6a241
+on an empty ``build/`` (synth-7 to drt-7, stopped by the three
+violations of drt-7), at fcb4188 (global route again, drt-9 and eco-30,
+stopped in the second ECO round) and at 280f684 (eco-31, the views, the
+sign-off and the own checks). drt-8 ran the detailed route stage of
+294e5e8, with its repair rounds but without the SRAM edge bands, on
+grt-14's database in a scratch folder; it left one violation, and its
+first round put it back. A detailed route on drt-7's database with the
+named nets' wires taken out, run in a session of its own, started at
+about 1,900 violations and was stopped. The global route of fcb4188
+gave grt-14's overflow again, and drt-9's row gives the finished route's slacks.
