@@ -250,7 +250,9 @@ items after it are weaknesses that the checks pass over, listed plainly.
   detailed route is clean.
 - Release 1.3 was built by three runs of ``make signoff`` in one clone,
   each rebuilding the stages whose inputs had changed, not by one run in
-  a fresh clone (Release runs of 1.3, section 4).
+  a fresh clone. A fresh clone of the release commit repeated it up to
+  the finished route, whose DEF and netlist are the same (Release runs
+  of 1.3, section 4).
 - After power-up one write of undefined content can come ahead of the
   first frame taken after both resets. The four-state check does not
   show it, because its ring is idle.

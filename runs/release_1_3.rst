@@ -152,8 +152,17 @@ neither did those from global route to the first ECO round after
 fcb4188. Between fcb4188 and 280f684 only the pending list and
 ``flow/eco_hold.tcl`` changed. The testbench with the cases of run 12
 (commit ba0e41d) was in place from the second run on, and the sign-off
-of the third run ran it. A single ``make signoff`` in a fresh clone of 280f684
-was not run in this release.
+of the third run ran it.
+
+A single ``make signoff`` in a fresh clone of 280f684 was not run in this
+release. Afterwards, ``make finish THREADS=8`` in a fresh clone of the
+release commit 7b42eee with an empty ``build/`` (rep-1, 16:32 to 17:40)
+gave the same synthesized netlist (by hash), the same clock-tree
+reports, no violation in the detailed route, and a finished route
+(``6_final``) whose DEF and netlist equal rel-7's byte for byte, whose
+SPEF differs only in its date line, and whose timing report is the
+same. Its GDS differs in bytes and was not compared shape by shape. The
+stages after ``6_final`` were not repeated.
 
 The detailed route with the SRAM edge bands left no violation in
 rel-7, and no repair round ran (``drt: 0 routing violations after the
@@ -249,7 +258,8 @@ power at TT                            127.9 mW                      127.8 mW
 7. Not run
 ==========
 
-- A single ``make signoff`` in a fresh clone of the release commit
+- A single ``make signoff`` in a fresh clone of the release commit. A
+  fresh clone of 7b42eee repeated rel-7 up to the finished route
   (section 4).
 - The own checks' bad inputs and ``signoff run --release`` ran on the
   hand-off after the release run, not within ``make signoff``.

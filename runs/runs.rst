@@ -126,6 +126,7 @@ drt-9    fcb4188   detail route  +44.6     0       +5.4   -         41,609  0   
 eco-30   fcb4188   ECO           +37.1     0       +7.0   -         41,648  0      Release 1.3
 eco-31   280f684   ECO           +37.4     0       +7.0   -         41,938  0      Release 1.3
 rel-7    280f684   sign-off      +37.4     0       +7.0   1,850     41,938  0      Release 1.3
+rep-1    7b42eee   detail route  +44.6     0       +5.4   1,850     41,609  0      Release 1.3
 =======  ========  ============  ========  ======  =====  ========  ======  =====  =======================
 
 Cells are placed standard-cell instances without taps, fill and decap,
@@ -244,3 +245,7 @@ first round put it back. A detailed route on drt-7's database with the
 named nets' wires taken out, run in a session of its own, started at
 about 1,900 violations and was stopped. The global route of fcb4188
 gave grt-14's overflow again, and drt-9's row gives the finished route's slacks.
+
+rep-1 is ``make finish THREADS=8`` in a fresh clone of the release commit
+7b42eee with an empty ``build/``. Its synthesized netlist and its
+finished route's DEF and netlist equal rel-7's (drt-9).

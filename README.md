@@ -188,7 +188,10 @@ The weaknesses below pass the checks and are listed plainly.
   and each stage was rebuilt when its inputs changed in content. The
   stages that the last run took over (synthesis to the clock tree from
   the first, global route to the first ECO round from the second) have
-  the same inputs at 280f684.
+  the same inputs at 280f684. A fresh clone of the release commit
+  7b42eee, run to the finished route (`make finish`, run rep-1), gave
+  the same synthesized netlist and the same finished-route DEF, netlist
+  and timing report as rel-7; the stages after it were not repeated.
 - After power-up, the request of the write payload register keeps its
   undefined value through both resets, so one write of undefined
   content can come ahead of the first frame taken after them. The
