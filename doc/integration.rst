@@ -582,9 +582,10 @@ DRC and LVS decks apply unchanged.
 10. Known limits and open items
 ===============================
 
-The block is signed off. Release 1.3 is the hand-off of run rel-7,
-whose sign-off verdict is SIGNOFF PASS in both modes at SS, TT and FF,
-with every own check passing. The pending list holds one row, an own
+Release 1.3 is not signed off, because no single ``make signoff`` from
+a clean checkout has passed. Its hand-off is that of run rel-7, whose
+last sign-off gave SIGNOFF PASS in both modes at SS, TT and FF, with
+every own check passing, after make had run three times in one clone. The pending list holds one row, an own
 target of the project that the sign-off does not read: global routing
 overflows by 1,850 against a target of 200, while the detailed route
 is clean. Every clock-tree pin is within 70.4 ps at SS, 67.9 at TT and

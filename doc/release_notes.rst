@@ -10,11 +10,15 @@ Release 1.3 hands ``tanaro_cls``, the ingress ACL classifier of one 400G
 port, to chip integration as a hard block on ASAP7 with the seven-metal
 stack. It contains the RTL and its testbench, the constraints, the
 implementation and ECO scripts, the sign-off configuration, the
-documents and the hand-off views built from them. The release run,
-rel-7, is ``make signoff`` run three times in one clone as the flow was
-fixed, last at commit 280f684, each time rebuilding the stages whose
-inputs had changed (Release runs of 1.3 in the run records). Its
-sign-off verdict is SIGNOFF PASS, and every one of the project's own checks passes. Every figure below comes from rel-7 unless another run is
+documents and the hand-off views built from them.
+
+Release 1.3 is not signed off, because no single ``make signoff`` from
+a clean checkout has passed. Its figures come from run rel-7, which ran
+``make signoff`` three times in one clone as the flow was fixed, last
+at commit 280f684, each time rebuilding the stages whose inputs had
+changed (Release runs of 1.3 in the run records). The last of those
+runs gave SIGNOFF PASS, with every one of the project's own checks
+passing. Every figure below comes from rel-7 unless another run is
 named.
 
 Release 1.3 repairs the table load ring of release 1.2 (run rel-6, tag
@@ -240,19 +244,16 @@ power at TT                            127.9 mW                      127.8 mW
 4. Open items
 =============
 
-The sign-off has nothing open. The pending list holds one row, an own
-target set for release 1.2 that the sign-off does not read, and the
-items after it are weaknesses that the checks pass over, listed plainly.
+Release 1.3 is not signed off: no single ``make signoff`` from a clean
+checkout has passed. The sign-off command had nothing open in rel-7.
+The pending list holds one row, an own target set for release 1.2 that
+the sign-off does not read, and the items after it are weaknesses that
+the checks pass over, listed plainly.
 
 - Global routing overflows by 1,850 against the target of fewer than
   200, after three attempts in release 1.2 (Release runs of 1.2,
   section 4). The rest lies on M5 and M6 over the macro rows. The
   detailed route is clean.
-- Release 1.3 was built by three runs of ``make signoff`` in one clone,
-  each rebuilding the stages whose inputs had changed, not by one run in
-  a fresh clone. A fresh clone of the release commit repeated it up to
-  the finished route, whose DEF and netlist are the same (Release runs
-  of 1.3, section 4).
 - After power-up one write of undefined content can come ahead of the
   first frame taken after both resets. The four-state check does not
   show it, because its ring is idle.
@@ -278,7 +279,10 @@ items after it are weaknesses that the checks pass over, listed plainly.
 The items below were not run for this release, or were run only in
 part.
 
-- A single ``make signoff`` in a fresh clone of the release commit.
+- A single ``make signoff`` from a clean checkout. A fresh clone of
+  the release commit 7b42eee was run to the finished route only
+  (``make finish``, run rep-1); its synthesized netlist and its
+  finished-route DEF, netlist and timing report are those of rel-7.
 - The own checks' bad inputs and ``signoff run --release`` ran on the
   hand-off after the release run, not within ``make signoff``.
 - The sign-off's DRC ran its deck on 150 of the die's 750 windows, with

@@ -31,7 +31,7 @@ File                               Content
 ``tanaro_cls.lef``                 abstract: pins, blockages and the block's own M7 shapes
 ``tanaro_cls.spef``                parasitics; one extraction corner serves SS, TT and FF
 ``tanaro_cls_MODE_CORNER.lib``     Liberty timing model
-``tanaro_cls_MODE_CORNER.sdc``     constraints as the block was signed off, standing alone
+``tanaro_cls_MODE_CORNER.sdc``     constraints as the sign-off timed the block, standing alone
 ``stack.tcl``                      the script that derives the seven-metal stack from the kit
 =================================  ==============================================================
 
