@@ -339,7 +339,7 @@ drop on the hand-off database is compared with the sign-off's below.
 6.3 Power by group
 ------------------
 
-The sign-off's power analysis of run rel-7 timed the final netlist with
+The sign-off's power analysis of run rel-8 timed the final netlist with
 its extracted parasitics at TT, with the activity of the bench's
 workload run and the core clock at the signed-off 1111 ps. Its total is
 split by group below.
@@ -533,7 +533,7 @@ other cell and net. No port path passes through an SRAM pin: the model
 check's block session (section 8.5) searches, in each mode and corner,
 every path from an input port to an SRAM pin and from an SRAM pin to an
 output port, at both setup and hold, and fails if it finds one. On the
-hand-off of run rel-7 it found none at any mode and corner (the two
+hand-off of run rel-8 it found none at any mode and corner (the two
 SRAM columns of the table in section 8.5), so the port arcs above do
 not rest on the SRAM views. What does rest on them is the block's internal
 timing, which the sign-off marks as an estimate for every path that
@@ -582,10 +582,10 @@ DRC and LVS decks apply unchanged.
 10. Known limits and open items
 ===============================
 
-Release 1.3 is not signed off, because no single ``make signoff`` from
-a clean checkout has passed. Its hand-off is that of run rel-7, whose
-last sign-off gave SIGNOFF PASS in both modes at SS, TT and FF, with
-every own check passing, after make had run three times in one clone. The pending list holds one row, an own
+The block is signed off. Release 1.3 is the hand-off of run rel-8, one
+``make signoff`` in a fresh clone of the release commit 7b42eee with an
+empty ``build/``, whose sign-off verdict is SIGNOFF PASS in both modes
+at SS, TT and FF, with every own check passing. The pending list holds one row, an own
 target of the project that the sign-off does not read: global routing
 overflows by 1,850 against a target of 200, while the detailed route
 is clean. Every clock-tree pin is within 70.4 ps at SS, 67.9 at TT and
@@ -612,9 +612,13 @@ The chip should also know the limits below.
 - One set of RC rules serves every corner, so the slow and fast
   corners differ in their cells alone.
 - Setup is met with +37.4 ps and hold with +7.0 ps at the worst mode
-  and corner (run rel-7).
+  and corner (run rel-8).
 - The SRAM views are typical only, so the internal timing of every
   path that touches an SRAM is an estimate.
+- ``asap7_7m.lyt`` names the build folder of the run that wrote it, as
+  its base path and as the technology LEF for LEF and DEF reading.
+  Reading the GDS uses neither; reading the DEF through it needs both
+  pointed at the receiver's copy of the stack (section 9).
 
 11. Generated tables
 ====================
@@ -638,8 +642,8 @@ Its defaults read ``build/tanaro_cls/views``,
 ``build/signoff/tanaro_cls``. The script stops with a message, and
 leaves the tables as they were, when a file, a pin, an arc, a port
 figure, a reference arrival, a feed point or a figure that it needs is
-missing. The tables were written from run rel-7's views, own checks
-and sign-off, at commit 280f684.
+missing. The tables were written from run rel-8's views, own checks
+and sign-off, at commit 7b42eee.
 
 Appendix A. Pin list
 ====================

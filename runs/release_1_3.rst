@@ -10,7 +10,9 @@ Release 1.3 repairs a loss of table writes that release 1.2 had
 returned TAKEN. It changes the ring node's reset behaviour (commit
 7d6a241) and adds the failing cases to testbench run 12. The layout is a
 new run of the flow on the repaired RTL, with two flow fixes that the
-new layout needed (sections 2 and 3).
+new layout needed (sections 2 and 3). The development run rel-7 found
+and took them in one clone; the release run rel-8 is one ``make
+signoff`` in a fresh clone of the release commit (section 4).
 
 1. The lost TAKEN write
 =======================
@@ -154,27 +156,61 @@ fcb4188. Between fcb4188 and 280f684 only the pending list and
 (commit ba0e41d) was in place from the second run on, and the sign-off
 of the third run ran it.
 
-A single ``make signoff`` in a fresh clone of 280f684 was not run in this
-release. Afterwards, ``make finish THREADS=8`` in a fresh clone of the
-release commit 7b42eee with an empty ``build/`` (rep-1, 16:32 to 17:40)
-gave the same synthesized netlist (by hash), the same clock-tree
-reports, no violation in the detailed route, and a finished route
-(``6_final``) whose DEF and netlist equal rel-7's byte for byte, whose
-SPEF differs only in its date line, and whose timing report is the
-same. Its GDS differs in bytes and was not compared shape by shape. The
-stages after ``6_final`` were not repeated.
+rel-7 was therefore not one run from a clean checkout. Afterwards,
+``make finish THREADS=8`` in a fresh clone of the release commit
+7b42eee with an empty ``build/`` (rep-1, 16:32 to 17:40) gave the same
+synthesized netlist (by hash), the same clock-tree reports, no
+violation in the detailed route, and a finished route (``6_final``)
+whose DEF and netlist equal rel-7's byte for byte, whose SPEF differs
+only in its date line, and whose timing report is the same.
 
-The detailed route with the SRAM edge bands left no violation in
-rel-7, and no repair round ran (``drt: 0 routing violations after the
-first route``). The overflow of the first global route is 1,850 against
-2,171 in rel-6, with 147 gcells over capacity against 164, so the
-congestion target stays open (``signoff/pending``).
+rel-8, the release run, is one ``make signoff THREADS=8`` in a fresh
+clone of the release commit 7b42eee with an empty ``build/``, from
+18:14 to 20:41 (2 h 27 min): synthesis to the clock tree 11 min, global
+route and repair 10, detailed route 35, fill and final views 1, each
+ECO round 21, the hand-off views 6, the sign-off 14 and the own checks
+29. make ended with status 0. Its files were then compared with those
+that rel-7's clone holds:
+
+- The synthesized netlist, the DEF and netlists of ``6_final``,
+  ``7_eco``, ``8_eco`` and the hand-off, 61 of the 64 files in
+  ``reports/``, and of the views the abstract, both netlists, the six
+  Liberty models, the six SDC files, the layer map and the stack script
+  are the same byte for byte.
+- The SPEF files differ only in their date line.
+- The GDS files (``6_final``, ``7_eco``, ``8_eco``, the hand-off's, the
+  view and ``reports/place.gds``) differ only in the dates of their
+  library and cell headers. With those dates set to zero, each has the
+  same records, one for one (9,360,116 in the hand-off's), by a record
+  reader written for this comparison and not kept in the repository.
+  It reports a difference for a copy of ``place.gds`` with one
+  coordinate bit changed.
+- Two other files in ``reports/``, the reset synchronizers' hold after the
+  global route and after the second ECO round, hold their text twice
+  in rel-7 and once in rel-8: ``show_synchronizer_hold`` in
+  ``flow/setup.tcl`` appends to its report, and rel-7 ran those two
+  stages twice in one ``build/``. The text is the same.
+- The views' KLayout technology differs in its two paths to the build
+  folder.
+- The sign-off's figures are the same, apart from the RTL simulation's
+  run time (10.3 s against 12.8 s), and so is ``runs/signoff.csv``. The
+  own checks' reports are the same, apart from the build folder's name
+  in one line and the compiled simulators.
+
+The databases (``.odb``) differ in bytes and were not compared object
+by object; their DEF, netlists and SPEF above were.
+
+The detailed route with the SRAM edge bands left no violation in rel-7
+and rel-8, and no repair round ran (``drt: 0 routing violations after
+the first route``). The overflow of the first global route is 1,850
+against 2,171 in rel-6, with 147 gcells over capacity against 164, so
+the congestion target stays open (``signoff/pending``).
 
 5. Sign-off and own checks
 ==========================
 
-In the third run, ``signoff run signoff/tanaro_cls.toml -j 8 --record``
-ran on the hand-off of the second ECO round, both modes at SS, TT and FF.
+In rel-8, ``signoff run signoff/tanaro_cls.toml -j 8 --record`` ran on
+the hand-off of the second ECO round, both modes at SS, TT and FF.
 The verdict is SIGNOFF PASS: 28 checks pass, and frozen, antenna,
 rebuilt, levels, faults and record have nothing to judge (record wrote
 its 15 figures to ``runs/signoff.csv``). The sign-off's lines for the
@@ -193,8 +229,8 @@ closest figures:
     total                      127.8 mW on the run test=workload,seed=8, mode func, corner TT
 
 ``make signoff`` then ran the project's eleven own checks on the same
-database, GDS and views, and all passed; the third run ended at 16:13
-with status 0. Their figures: no shape above M7 or on a reserved M7
+database, GDS and views, and all passed; rel-8 ended at 20:41 with
+status 0. Their figures: no shape above M7 or on a reserved M7
 track; M5 / M6 / M7 power 67.7% / 15.3% / 57.4% and signal 3.8% / 10.0%
 / 0.5%; SLVT 0.00%, LVT 91.97%, RVT 8.03% of 41,938 cells; 50.34% at
 placement; every clock-tree pin within 70.4 / 67.9 / 68.4 ps at SS / TT
@@ -204,9 +240,12 @@ shift 64 bits each; six models within 2% or 2 ps of the block; the
 abstract's 247 pins as routed; the six hand-off SDC within 0.005 ps of
 the committed constraints.
 
-On rel-7's hand-off, after the release run, ``make -f signoff/checks.mk
-own-checks-bad`` ran each own check on its bad input with the checks of
-280f684, and each failed for its own reason:
+On rel-8's hand-off, after the release run (20:42 to 20:59), ``make -f
+signoff/checks.mk own-checks-bad THREADS=4`` ran each own check on its
+bad input with the checks of 7b42eee, from a clone of its own, and each
+failed for its own reason, with the same lines as on rel-7's hand-off
+(check-sdc's names the scratch copy of its bad reference, shortened
+below):
 
 ::
 
@@ -223,7 +262,7 @@ own-checks-bad`` ran each own check on its bad input with the checks of
     check-sdc      failed as it must: check_sdc: FAIL 129 figures differ from the bad reference by more than 0.05 ps
 
 ``signoff run signoff/tanaro_cls.toml --release -j 4`` ran on the same
-hand-off after the release run, from 15:56 to 16:30, with an output
+hand-off after the release run, from 20:24 to 20:50, with an output
 folder of its own. Its verdict is SIGNOFF PASS: 29 checks pass, record
 among them (17 of 17 items within 2% of ``runs/signoff.csv``), and
 frozen, antenna, rebuilt, levels and faults are not applicable.
@@ -231,11 +270,11 @@ frozen, antenna, rebuilt, levels and faults are not applicable.
 6. Before and after
 ===================
 
-The main figures of release 1.2 (rel-6) and release 1.3 (rel-7) are set
+The main figures of release 1.2 (rel-6) and release 1.3 (rel-8) are set
 side by side below.
 
 =====================================  ============================  ============================
-Figure                                 rel-6 (release 1.2)           rel-7 (release 1.3)
+Figure                                 rel-6 (release 1.2)           rel-8 (release 1.3)
 =====================================  ============================  ============================
 frames returned TAKEN, run 12 cases    lost or in some copies        all written
 synthesized cells                      33,882                        34,482
@@ -258,8 +297,5 @@ power at TT                            127.9 mW                      127.8 mW
 7. Not run
 ==========
 
-- A single ``make signoff`` in a fresh clone of the release commit. A
-  fresh clone of 7b42eee repeated rel-7 up to the finished route
-  (section 4).
 - The own checks' bad inputs and ``signoff run --release`` ran on the
   hand-off after the release run, not within ``make signoff``.

@@ -127,6 +127,7 @@ eco-30   fcb4188   ECO           +37.1     0       +7.0   -         41,648  0   
 eco-31   280f684   ECO           +37.4     0       +7.0   -         41,938  0      Release 1.3
 rel-7    280f684   sign-off      +37.4     0       +7.0   1,850     41,938  0      Release 1.3
 rep-1    7b42eee   detail route  +44.6     0       +5.4   1,850     41,609  0      Release 1.3
+rel-8    7b42eee   sign-off      +37.4     0       +7.0   1,850     41,938  0      Release 1.3
 =======  ========  ============  ========  ======  =====  ========  ======  =====  =======================
 
 Cells are placed standard-cell instances without taps, fill and decap,
@@ -233,8 +234,8 @@ signoff THREADS=8`` in a fresh clone of d237bf9 with an empty
 netlists, DEF, reports and parasitics as rel-5's (cts-10 to eco-24), and
 its second round the same as eco-29, so they have no rows of their own.
 
-synth-7 to eco-31 are the stages of rel-7, the release run of 1.3, one
-clone in which ``make signoff THREADS=8`` ran three times: at 7d6a241
+synth-7 to eco-31 are the stages of rel-7, the development run of 1.3,
+one clone in which ``make signoff THREADS=8`` ran three times: at 7d6a241
 on an empty ``build/`` (synth-7 to drt-7, stopped by the three
 violations of drt-7), at fcb4188 (global route again, drt-9 and eco-30,
 stopped in the second ECO round) and at 280f684 (eco-31, the views, the
@@ -248,4 +249,9 @@ gave grt-14's overflow again, and drt-9's row gives the finished route's slacks.
 
 rep-1 is ``make finish THREADS=8`` in a fresh clone of the release commit
 7b42eee with an empty ``build/``. Its synthesized netlist and its
-finished route's DEF and netlist equal rel-7's (drt-9).
+finished route's DEF and netlist equal rel-7's (drt-9). rel-8, the
+release run of 1.3, is one ``make signoff THREADS=8`` in a fresh clone
+of the same commit with an empty ``build/``. Every stage of it gave the
+netlists, DEF, reports and views of rel-7's (synth-7 to eco-31, with
+drt-9 for the detailed route), so its stages have no rows of their own;
+its sign-off gave SIGNOFF PASS and its own checks passed.
