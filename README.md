@@ -134,10 +134,10 @@ The test command, which CI runs, is:
 
 It runs lock, design, bench, mutants and coverage through `signoff`, the
 flow through global placement with its log checks and the floorplan and
-scan check, and `signoff run --early` on the placed database. It took
-9 minutes (565 s) on eight threads at commit 7b42eee, the release
-commit of 1.3, in a fresh clone with an empty environment (764 s at
-fcb4188, with a layout run beside it).
+scan check, and `signoff run --early` on the placed database. It
+passed in 9 minutes (513 s) on eight threads at commit 08c6d53, in a
+fresh clone with an empty environment, and in 565 s at the release
+commit 7b42eee.
 
 | Command | What it does |
 |---|---|
